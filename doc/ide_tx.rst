@@ -1,0 +1,181 @@
+ide_tx specification
+====================
+
+ide_tx is the transmit-side IDE engine of one PCIe Gen4 x2 root port. It accepts TLPs from the transaction layer at one DW per 1.0 GHz cycle, maps each to one of 24 substreams, encrypts the payload with AES-256 in counter mode under the substream's active key, authenticates header and ciphertext with GHASH, inserts the IDE prefix, appends a 96-bit MAC and passes the result to the data link layer. Keys, invocation counts and key switches are controlled over an 8-bit register ring at 125 MHz. What is seen at the ports and registers is in the interface chapter. This chapter gives the structure, the pipeline, the clocking and the floorplan.
+
+The block is built flat on ASAP7 and closed at the slow corner (SS, 0.63 V, 100 C), with hold also at the fast corner.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - macros
+   * - framer
+     - ide_framer
+     - decodes DW0, assigns the substream, looks up its slot, discards TLPs without a valid key, passes header and payload on
+     -
+   * - hold-off
+     - ide_holdoff
+     - two ordered queues that park whole TLPs during a key switch, released at two DWs per cycle
+     - 2 x fakeram_256x64
+   * - key slots
+     - ide_keyslot
+     - active slot, valid and pending switch per substream, in-flight counts per substream and slot, invocation counts (read, increment, write back), command execution
+     - 2 x fakeram7_128x64, one per slot
+   * - counter blocks
+     - ide_ctrgen
+     - the data counter blocks and J0 of each TLP
+     -
+   * - AES ring
+     - aes_ring, aes_round_unit, aes_sbox
+     - ROUND_UNITS round units in a closed loop, one round per unit per cycle
+     - one fakeram_256x128 round-key bank per unit
+   * - key expander
+     - ide_keyexp
+     - AES-256 key schedule, writes the round keys, computes H = E(K, 0) on the ring and stores it
+     -
+   * - cipher
+     - ide_cipher
+     - keystream FIFO, payload XOR, GHASH feed
+     -
+   * - GHASH
+     - ide_ghash
+     - digit-serial GF(2^128) multiplier, one 32-bit digit per cycle
+     - 1 x fakeram7_128x64, hash subkeys
+   * - egress
+     - ide_egress
+     - prefix, header, ciphertext and MAC onto dl_*
+     -
+   * - ring node
+     - ring_node
+     - register ring node, registers and key staging (ring_clk)
+     -
+   * - crossing
+     - ring_cdc
+     - request and acknowledge toggles, reset copies
+     -
+   * - wrappers
+     - sram_256x128, sram_256x64, sram_128x64, clock_gate, sync_bit, reset_sync
+     - macros, clock-gate cells and synchronizers
+     -
+
+ROUND_UNITS is a parameter of the package ide_pkg and is 4 in this design. The macros are four round-key banks, two hold-off buffers, two counter banks and one hash-subkey bank. Each macro type has a plain simulation model of its own (rtl/macros), used in RTL and gate-level simulation, because the shipped models OR a write into the old word or are empty.
+
+Data flow
+---------
+
+Data flows west to east. The header and the slot lookup take the long path through the key slots, the counter blocks and the AES ring. The payload takes the short path through the hold-off stage and the payload FIFO to the cipher. Descriptors and the payload FIFO are written in issue order after the hold-off stage, so a TLP that passes a parked one never meets its data.
+
+AES ring
+--------
+
+Rounds 0 to 14 of a block run in units r mod N (N = ROUND_UNITS). Round 0 is AddRoundKey alone and round 14 has no MixColumns. Unit u's bank holds round keys u, u + N, u + 2N and so on of every key, at row key index x 4 + r div N (192 of 256 rows), where the key index is 2 x substream + slot.
+
+The ring is a set of N slots that advance one unit per cycle and never stall. A block enters at unit 0 and leaves after round 14 from unit 2. Its slot then passes unit 3 empty and is free again at unit 0, so each slot carries one block per 16 cycles and the ring delivers one block every 4 cycles. The bank read is issued two cycles ahead from the tag of the block two units upstream, and the bank output is registered. AddRoundKey is the last step of every round, so no SRAM output reaches the S-boxes and the round path is the state register, S-boxes, ShiftRows, MixColumns and AddRoundKey. The key expander writes a bank only in a cycle in which the bank is not read, and the ring leaves a slot empty on its request.
+
+GHASH and MAC
+-------------
+
+The accumulator takes one 32-bit digit per cycle (header, ciphertext or length block) and closes its loop in one cycle. Digits enter in arrival order, which is the low-order end of GCM's reflected polynomial, so each digit position is multiplied by H x^(32 j) and the sum of a block is ready after its fourth digit. The previous block's sum enters every digit of the next block, so only the zero pad word of a 3-DW header (in the first block, where the sum is still zero) can be left out. H of the next TLP is loaded from the hash-subkey bank (two 64-bit rows) while the current TLP is absorbed. The MAC is the first 96 bits of S xor E(K, J0).
+
+Throughput
+----------
+
+.. list-table:: Budget of a maximum-payload posted write with a 4-DW header
+   :header-rows: 1
+
+   * - resource
+     - count
+     - cycles
+   * - output beats: prefix 1, header 4, payload 128, MAC 3
+     - 136
+     - 136
+   * - AES blocks: 32 data blocks and J0, one every 4 cycles
+     - 33
+     - 132
+   * - GHASH digits: header 4, payload 128, length 4
+     - 136
+     - 136
+
+GHASH is exactly as busy as the output, so it must take a digit in every cycle across TLP boundaries, and the cipher runs ahead of the egress far enough that the MAC is ready when the last payload beat leaves. With a 3-DW header both the output and GHASH need 135 cycles. The throughput goal is tx_busy_pct of at least 99.5: the share of cycles with dl_valid and dl_ready high over back-to-back maximum-payload posted writes with dl_ready high, from the end of the first TLP to the end of the last. One lost cycle per TLP reads 99.26.
+
+Latency
+-------
+
+.. list-table:: First TLP after idle, 4-DW header, cycle 0 = first beat accepted
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - decode, substream, slot lookup
+     - 2
+   * - counter read, IV, first counter block
+     - 2
+   * - injection lead (bank read ahead)
+     - 2
+   * - rounds 0 to 14
+     - 15
+   * - keystream FIFO, XOR, output register
+     - 3
+   * - lead that GHASH needs so that the MAC follows the last payload beat
+     - 4 to 6
+   * - first ciphertext beat on dl_data
+     - 28 to 30, limit 36
+
+An empty ring takes four injections in a row and then none until the first slot returns, so J0 enters after the first data blocks. first_ciphertext_cycles is measured on the first TLP after an idle period, with the clock gates closed.
+
+Key refresh
+-----------
+
+Software writes the key, IV_FIXED and the initial count of the inactive slot into the staging registers and then a load command. The slot becomes invalid at once. The key expander writes the 15 round keys, runs E(K, 0) on the ring, stores H, and the key slots store IV_FIXED and the count. Only then does the slot become valid and the command complete. Software then writes a switch command, which takes effect at the next TLP boundary of the substream. The refusal rules and the ordering of parked TLPs are given in the interface chapter. The protocol was model-checked before its RTL was written (see the model-checking chapter).
+
+Invocation counts are 64 bits per substream and slot, in the counter bank of the slot at the substream's row. The count 2^64 - 1 is never used. A TLP that would use it is discarded and counted, and its slot becomes invalid, so an IV is never reused under one key.
+
+Clocks, gating and scan
+-----------------------
+
+clk enters at the centre of the north edge. Clock gates (ICG cells with their test enable on scan_en) stand near the root for the AES ring, GHASH, the cipher and its FIFOs, the payload FIFO, the key expander and the hold-off queues, so that an idle link stops those trees. Every gate enable is forced on while rst_n is asserted, so the gated control flops take their synchronous clear. The framer control, the key-slot state, the egress control and the crossing stay on the free-running branch. ring_clk has a small tree of its own.
+
+The clk tree is built to an insertion delay of at most 320 ps and a skew of at most 60 ps at every corner, SRAM clock pins included, against limits of 350 ps and 80 ps. The margins of 30 ps and 20 ps are kept for the late kit update, which raises wire capacitance.
+
+Full scan uses eight chains: seven on clk and one on ring_clk, so no chain mixes clocks. Flops are swapped to SDFH after the floorplan and stitched by placement. scan_mode bypasses the reset synchronizers, and no chain ends on a synchronizer's first stage.
+
+Resets
+------
+
+Each reset is released through a reset synchronizer in its own domain and copied into the other domain through a plain two-flop synchronizer. Control flops clear synchronously, because no ASAP7 scan flop has an asynchronous reset. Datapath registers (cipher state, round keys, FIFO data, GHASH operands) have no reset, which keeps the reset gating off the round path.
+
+The crossing carries commands with a request toggle (ring_clk to clk) and an acknowledge toggle (clk to ring_clk), with the command and result data held stable. Either reset clears both ends of both toggles. The toggles pass three synchronizer stages against two for the reset copies, and command and completion detection are blocked while either reset or its copy is asserted, so a cleared toggle never reads as a new command.
+
+The minimum length of rst_n is 40 clk cycles. Its copy in the ring_clk domain needs up to three ring_clk cycles (24 clk cycles) to assert, and the ring side must see it before rst_n is released so that a command in flight is dropped there too. The reset synchronizer (2 cycles), the clock-gate latch (1 cycle) and the deepest synchronous clear (1 cycle) fit in that. The minimum length of ring_rst_n is 4 ring_clk cycles, which covers its own synchronizer (2 cycles) and the copy in the clk domain (up to 3 clk cycles).
+
+Timing margins
+--------------
+
+The round path and the GHASH loop are single-cycle loops, so no pipeline stage can be added to them after RTL freeze. The late kit update adds wire capacitance (10 to 15 ps on these paths) and replaces banned four-input and small SLVT cells (20 to 40 ps more). Both paths must therefore keep at least 55 ps of setup slack at SS at RTL freeze.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2 (width to height), sized from the first synthesis with scan flops for a starting utilization of 54%, and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west
+     - framer and payload FIFO head beside the tl_ pins, counter banks flush with the west edge in the south-west corner, hold-off buffers flush with the north edge in the north-west corner
+   * - centre, south
+     - the AES ring: round-key banks flush with the south edge in facing pairs in folded ring order, [bank 0 MY, unit 0, unit 3, bank 3 R0] [bank 1 MY, unit 1, unit 2, bank 2 R0], so that no ring hop crosses more than one pair and the exit unit is the easternmost
+   * - centre, north
+     - key expander over the banks it writes, key slots, ring node and crossing under the ring pins
+   * - east
+     - keystream FIFO, cipher, GHASH, hash-subkey bank flush with the east edge (pins facing west), egress beside the dl_ pins
+
+Every macro has its pins facing the logic and a channel of about 10 um in front of its pin edge for the pins' wiring and hold buffers. Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5, M6 and M7, and an M8 and M9 mesh that carries power only. M5 and M7 run north-south, so the east-west ring hops cross the banks on M6, and the M6 straps over the ring band take at most a fifth of its tracks.

@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+ide_tx is a hard block of one level, delivered as GDS, LEF, Liberty, the final netlist, SPEF and the constraints of both modes. It serves one Gen4 x2 root port.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. The grid runs M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9 that carries power only. The static IR-drop figures of the block assume that the SoC feeds each rail from bumps above the block on a pitch of at most 50 um per rail, and that every bump reaches the M9 straps under its 16 um pad along their whole width. The block's share of the SoC drop budget is 3% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump pitch
+     - connection
+   * - VDD
+     - 50 um or less, in both directions
+     - M9 straps under the 16 um pad
+   * - VSS
+     - 50 um or less, in both directions
+     - M9 straps under the 16 um pad
+
+Signals use M1 to M7 only, so the SoC may route over the block on M8 and M9 between the power straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source requirement
+   * - clk
+     - 1.0 ns
+     - from the root port's 1.0 GHz link clock. The block's insertion delay is at most 350 ps at every corner, so that its port registers balance with the data link layer.
+   * - ring_clk
+     - 8.0 ns
+     - register ring clock, asynchronous to clk
+   * - clk and ring_clk in shift mode
+     - 10 ns
+     - from the tester
+
+The port budgets are 450 ps outside the block on tl_*, 400 ps on dl_* and 4 ns on ring_* and scan_*, each counted from the mean clock arrival at the block's registers.
+
+Resets
+------
+
+rst_n and ring_rst_n are active low. rst_n must be asserted and released synchronously to clk while the transaction layer is running, because tl_ready falls combinationally with it. It is timed with the tl_ input budget. ring_rst_n may be asserted asynchronously. The minimum lengths are 40 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. The effect of each reset is given in the interface chapter.
+
+Register ring
+-------------
+
+The block is one node of an 8-bit daisy chain. ring_out_* is registered and follows ring_in_* by one ring_clk cycle. A frame is six bytes (operation and hop count, register address, four data bytes) as described in the interface chapter. The node executes frames whose hop count is 0 and decrements the hop count of all others, so the position of the block on the ring is its address. Software must wait for STATUS.busy to fall before it writes the next command or staging register.
+
+Scan
+----
+
+There are eight chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) are clocked by clk and chain 7 by ring_clk. The chains are built from SDFH flops, whose only output is inverted, so every chain inverts an odd or even number of times as given in the hand-off view. scan_mode bypasses the reset synchronizers and enables scan_out. In functional mode scan_en and scan_mode must be tied low.
