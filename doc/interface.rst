@@ -311,6 +311,8 @@ Commands
    * - 6
      - bad command (op 0 or substream above 23), nothing done
 
+Where several refusals apply, the first in this order is reported: 6, then 1, then 4 (switch only), then 2, then 3. The count of completed commands in STATUS counts every command that got a result, refused and dropped ones included. CMD reads as 0.
+
 A switch is accepted while its substream has parked TLPs, because every parked TLP carries its own slot. A load that is dropped by a reset leaves its slot invalid, so a later switch to it is refused.
 
 Where requests meet
@@ -330,7 +332,9 @@ Where requests meet
    * - load then switch written without polling
      - the switch write is ignored with overrun set while the load is busy
    * - TLP lookup and an accepted switch in the same cycle
-     - the switch is applied first
+     - the TLP keeps the old slot and the switch stays pending for the next TLP
+   * - a discard and a query of the same substream in the same cycle
+     - the discard is counted after the query
    * - counter read for a TLP and counter write of a load
      - cannot meet, since a load never targets a slot with TLPs in flight, parked or active
    * - round-key bank write of a load and bank read of the AES ring
@@ -339,6 +343,8 @@ Where requests meet
      - accepted, discarded, counted
    * - ring frame during ring_rst_n
      - dropped, nothing is forwarded
+   * - ring frame whose first byte arrives in the first cycles after ring_rst_n ends
+     - forwarded whole or dropped whole. The node takes a frame only after it has seen ring_in_frame low with its reset released
    * - register write during rst_n alone
      - staging writes take effect. A command completes with result 5
    * - TLP beat offered in the first cycle of rst_n
@@ -359,7 +365,7 @@ Each reset returns its own domain to idle. No port accepts a transfer while the 
      - effect
    * - rst_n
      - 40 clk cycles
-     - Every slot becomes invalid with slot 0 active, pending switches, queues, FIFOs, in-flight and discard counts clear. tl_ready and dl_valid are low. A TLP being sent is cut without dl_eop, and the data link layer must discard it. A partly received TLP is lost. Keys, IV_FIXED and counts in storage are not cleared but cannot be used until the slot is loaded again. A command in progress is dropped with result 5.
+     - Every slot becomes invalid with slot 0 active, pending switches, queues, FIFOs, in-flight and discard counts clear. tl_ready is low from the start and dl_valid from the second cycle (a beat offered in the first cycle can still be accepted). A TLP being sent is cut without dl_eop, and the data link layer must discard it. A partly received TLP is lost. Keys, IV_FIXED and counts in storage are not cleared but cannot be used until the slot is loaded again. A command in progress is dropped with result 5.
    * - ring_rst_n
      - 4 ring_clk cycles
      - STATUS, RESULT_DATA and the register ring clear, ring_out_frame is low and arriving frames are dropped. The staging registers are not cleared and must be written before the next load. A load in progress is dropped and leaves its slot invalid. A switch the core has already accepted stays.
