@@ -107,27 +107,67 @@ GHASH is exactly as busy as the output, so it must take a digit in every cycle a
 Latency
 -------
 
-.. list-table:: First TLP after idle, 4-DW header, cycle 0 = first beat accepted
+.. list-table:: First TLP after idle, 4-DW header, cycle 0 = DW0 accepted
    :header-rows: 1
 
-   * - step
-     - cycles
-   * - decode, substream, slot lookup
-     - 2
-   * - counter read, IV, first counter block
-     - 2
-   * - injection lead (bank read ahead)
-     - 2
-   * - rounds 0 to 14
-     - 15
-   * - keystream FIFO, XOR, output register
-     - 3
-   * - lead that GHASH needs so that the MAC follows the last payload beat
-     - 4 to 6
-   * - first ciphertext beat on dl_data
-     - 28 to 30, limit 36
+   * - cycle
+     - step
+   * - 1
+     - input register
+   * - 2
+     - slot lookup and counter read
+   * - 3
+     - IV_FIXED read
+   * - 4
+     - lookup result, validity and count checked
+   * - 5
+     - hold-off decision
+   * - 6, 7
+     - the TLP is taken and issued (descriptor, prefix and DW0)
+   * - 10
+     - first counter block ready
+   * - 11
+     - the ring accepts the block, the prefix leaves on dl_*
+   * - 28
+     - the block leaves the ring (17 cycles including the two-cycle bank read lead)
+   * - 29
+     - payload XOR
+   * - 30
+     - egress FIFO to the output register
+   * - 31
+     - first ciphertext beat on dl_data
 
-An empty ring takes four injections in a row and then none until the first slot returns, so J0 enters after the first data blocks. first_ciphertext_cycles is measured on the first TLP after an idle period, with the clock gates closed.
+The limit is 36 cycles. A payload beat takes 27 cycles from tl_data to dl_data and a header beat 11. An empty ring takes four injections in a row and then none until the first slot returns, so J0 enters after the first data blocks. dl_valid can fall between the header beats of the first TLP after idle and before its MAC, while the cipher builds up its lead on the egress. A steady stream loses no cycle after the first TLP. first_ciphertext_cycles is measured on the first TLP after an idle period, with the clock gates closed.
+
+Buffers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - size
+     - storage
+   * - input buffer
+     - 8 beats
+     - flops
+   * - payload FIFO
+     - 32 beats of 34 bits
+     - flops
+   * - hold-off queues
+     - 2 x 256 rows of 64 bits
+     - fakeram_256x64
+   * - keystream FIFO
+     - 8 blocks
+     - flops
+   * - egress FIFO
+     - 8 DWs
+     - flops
+   * - H load FIFO
+     - 8 entries
+     - flops
+
+Commands execute in the key slots one at a time, in cycles in which no lookup starts, and read the counts of that cycle. The TLP at the lookup in the cycle of a command therefore keeps its slot. The counter bank of each slot holds the count of substream s at row s and IV_FIXED at row 32 + s. A lookup reads both, and the count is written back in the next cycle but one. TLPs are at least three beats long, so lookups are at least three cycles apart and no bypass is needed. The payload FIFO takes one whole TLP at a time. When the issue port is free, the head of queue 0 goes first, then the head of queue 1, then a TLP that passes.
 
 Key refresh
 -----------

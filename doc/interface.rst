@@ -202,7 +202,9 @@ A key switch takes effect at a TLP boundary of its substream: the first TLP of t
    * - non-posted, completion
      - non-posted and completion of another substream
 
-Nothing passes a posted TLP, and the order within a substream is kept. A TLP that must follow parked TLPs joins their queue. A TLP that must park but follows no parked TLP takes an empty queue. tl_ready is low while a TLP would have to follow entries of both queues, while it must park and neither queue is empty or free, and while its queue cannot take it whole. The head of a queue is released once its substream has no TLP in flight under the other slot. The output order of TLPs of different substreams that may pass each other is free.
+Nothing passes a posted TLP, and the order within a substream is kept. A TLP that must follow parked TLPs joins their queue. A TLP that must park but follows no parked TLP takes an empty queue. The hold-off decision waits while a TLP would have to follow entries of both queues, while it must park and neither queue is empty, and while its queue cannot take a TLP of maximum size. A parked TLP takes two rows of 64 bits for its descriptor and one row per two DWs, out of 256 rows per queue, and a queue takes a new TLP only while more than 68 rows are free. While the decision waits, up to eight further beats are accepted into the input buffer before tl_ready falls. The head of a queue is released once its last beat is in the queue and its substream has no TLP in flight under the other slot. The output order of TLPs of different substreams that may pass each other is free.
+
+A TLP takes its slot and its invocation count at the lookup, two cycles after its first beat is accepted, and keeps both while it is parked. In flight means from the hold-off decision (for a TLP that passes) or from the release (for a parked TLP) until one cycle after its last MAC beat is accepted on dl_*.
 
 Register ring
 -------------
@@ -281,7 +283,7 @@ Commands
    * - 1
      - load slot k of substream s
      - k is the active slot (1), k has TLPs in flight or parked (2), k is the target of a pending switch (3)
-     - k becomes invalid at once. The key, IV_FIXED and count are taken from the staging registers, the round keys and H are computed and stored, and k becomes valid. The result follows then, about 100 clk cycles after the command reaches the core.
+     - k becomes invalid at once. The key, IV_FIXED and count are taken from the staging registers, the round keys and H are computed and stored, IV_FIXED and the count are written in cycles in which no TLP uses that slot's counter bank, and k becomes valid. The result follows then, about 100 clk cycles after the command reaches the core.
    * - 2
      - switch substream s to slot k
      - k is the active slot (1), k has TLPs in flight or parked (2), s has a pending switch (3), k is not valid (4)
@@ -312,6 +314,8 @@ Commands
      - bad command (op 0 or substream above 23), nothing done
 
 Where several refusals apply, the first in this order is reported: 6, then 1, then 4 (switch only), then 2, then 3. The count of completed commands in STATUS counts every command that got a result, refused and dropped ones included. CMD reads as 0.
+
+After rst_n, and after the active slot of a substream runs out of counts, software loads the other slot and switches to it, because a load of the active slot is refused.
 
 A switch is accepted while its substream has parked TLPs, because every parked TLP carries its own slot. A load that is dropped by a reset leaves its slot invalid, so a later switch to it is refused.
 
