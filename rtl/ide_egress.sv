@@ -91,28 +91,31 @@ module ide_egress (
     end
   end
 
+  // frame flags are control outputs, so they clear with the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dl_sop <= 1'b0;
+      dl_eop <= 1'b0;
+    end else if (advance) begin
+      dl_sop <= state == ST_WORDS && egress_valid && egress_first;
+      dl_eop <= state == ST_MAC2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       unique case (state)
         ST_WORDS: begin
           dl_data <= egress_data;
-          dl_sop <= egress_first;
-          dl_eop <= 1'b0;
         end
         ST_MAC0: begin
           dl_data <= mac[95:64];
-          dl_sop <= 1'b0;
-          dl_eop <= 1'b0;
         end
         ST_MAC1: begin
           dl_data <= mac[63:32];
-          dl_sop <= 1'b0;
-          dl_eop <= 1'b0;
         end
         default: begin
           dl_data <= mac[31:0];
-          dl_sop <= 1'b0;
-          dl_eop <= 1'b1;
         end
       endcase
     end
