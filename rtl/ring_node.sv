@@ -173,8 +173,14 @@ module ring_node (
         cmd_slot <= write_value[8];
         cmd_op <= write_value[17:16];
       end
+      // key word by constant selects, because yosys turns a variable part select into one with a
+      // negative base, which verilator then simulates wrongly in the netlist
       if (address[7:3] == 5'b00001) begin
-        cmd_key[255 - 32 * address[2:0] -: 32] <= write_value;
+        for (int word = 0; word < 8; word++) begin
+          if (address[2:0] == word) begin
+            cmd_key[255 - 32 * word -: 32] <= write_value;
+          end
+        end
       end
       if (address == ADDRESS_IV_FIXED) begin
         cmd_iv_fixed <= write_value;
