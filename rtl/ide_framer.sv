@@ -418,12 +418,38 @@ module ide_framer import ide_pkg::*; #(
   assign release_index = head_index[grant_index_queue];
 
   // counter-block descriptor and tokens
+  logic        issue_push;
+  logic [5:0]  issue_index;
+  logic        desc_push_q;
+  logic        desc_direct;
+  logic        desc_queue;
   logic        data_beat0;
   logic        data_beat1;
 
-  assign desc_push = grant_queue != 2'b00 || grant_direct;
-  assign desc_iv = grant_direct ? current_iv : head_iv[grant_index_queue];
-  assign desc_index = grant_direct ? current_index : head_index[grant_index_queue];
+  assign issue_push = grant_queue != 2'b00 || grant_direct;
+  assign issue_index = grant_direct ? current_index : head_index[grant_index_queue];
+
+  // the descriptor is pushed one cycle after the grant to keep the grant off the enables of
+  // the descriptor memory. current_* and the queue head hold for that cycle, and the first
+  // token of the TLP follows later still.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_push_q <= 1'b0;
+    end else begin
+      desc_push_q <= issue_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_push) begin
+      desc_direct <= grant_direct;
+      desc_queue <= grant_index_queue;
+    end
+  end
+
+  assign desc_push = desc_push_q;
+  assign desc_iv = desc_direct ? current_iv : head_iv[desc_queue];
+  assign desc_index = desc_direct ? current_index : head_index[desc_queue];
 
   assign data_beat0 = needs_block(issue_beat, issue_hdr4, release_two ? 1'b0 : release_last);
   assign data_beat1 = needs_block(issue_beat + 8'd1, issue_hdr4, release_last);
@@ -526,7 +552,7 @@ module ide_framer import ide_pkg::*; #(
       pay_write <= 2'b00;
       load_push <= 1'b0;
     end else begin
-      load_push <= desc_push;
+      load_push <= issue_push;
       if (grant_direct) begin
         pay_write <= 2'b11;
       end else if (grant_queue != 2'b00 || direct_pop) begin
@@ -540,7 +566,7 @@ module ide_framer import ide_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    load_index <= desc_index;
+    load_index <= issue_index;
     if (grant_direct) begin
       pay_data0 <= prefix_word(current_index[0], current_class, current_stream);
       pay_data1 <= beat_data;

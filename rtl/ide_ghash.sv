@@ -41,14 +41,13 @@ module ide_ghash import ide_pkg::*; (
 
   logic         digit_accept;
   logic         first_of_tlp;
-  logic         first_block;
   logic         block_start;
-  logic [127:0] sum;
+  logic         carry_clear;
+  logic [127:0] carry;
   logic [127:0] partial;
   logic [127:0] power;
   logic         armed;
   logic         transfer;
-  logic [31:0]  sum_word;
   logic [31:0]  multiplier;
   logic [127:0] powers [32];
   logic [31:0]  terms [128];
@@ -108,9 +107,10 @@ module ide_ghash import ide_pkg::*; (
   // next H moves in with the last digit of a TLP, or later when it arrives late
   assign transfer = subkey_next_full && ((digit_accept && digit_last) || (first_of_tlp && !armed));
 
-  // operands, the previous block's sum enters word by word
-  assign sum_word = sum[127 - 32 * digit_position -: 32];
-  assign multiplier = digit ^ (sum_word & {32{!first_block}});
+  // the previous block's sum is shifted out a word per digit, so no position select or
+  // first-block mask sits in the loop. It is cleared while a TLP waits for H and with its last digit.
+  assign carry_clear = (first_of_tlp && !armed) || (digit_accept && digit_last);
+  assign multiplier = digit ^ carry[127:96];
 
   // digit times H x^(32 position), reduced as it goes
   for (genvar j = 0; j < 32; j++) begin : g_power
@@ -130,7 +130,6 @@ module ide_ghash import ide_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_of_tlp <= 1'b1;
-      first_block <= 1'b1;
       block_start <= 1'b1;
       armed <= 1'b0;
     end else begin
@@ -142,11 +141,6 @@ module ide_ghash import ide_pkg::*; (
       if (digit_accept) begin
         first_of_tlp <= digit_last;
         block_start <= digit_block_end;
-        if (digit_last) begin
-          first_block <= 1'b1;
-        end else if (digit_block_end) begin
-          first_block <= 1'b0;
-        end
       end
     end
   end
@@ -160,9 +154,11 @@ module ide_ghash import ide_pkg::*; (
     end
     if (digit_accept) begin
       partial <= partial_next;
-      if (digit_block_end) begin
-        sum <= partial_next;
-      end
+    end
+    if (carry_clear) begin
+      carry <= '0;
+    end else if (digit_accept) begin
+      carry <= digit_block_end ? partial_next : {carry[95:0], 32'h0000_0000};
     end
   end
 

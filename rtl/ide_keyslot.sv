@@ -310,16 +310,41 @@ module ide_keyslot import ide_pkg::*; (
   end
 
   // TLPs in flight and parked per substream and slot
+  logic       event_commit;
+  logic       event_park;
+  logic [5:0] event_commit_index;
+  logic       event_release;
+  logic [5:0] event_release_index;
+
+  // issue and release are registered and counted one cycle late, which keeps the hold-off
+  // decisions out of the count update. The nonzero flags add the registered event, so that
+  // every reader sees the same count as without the register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_commit <= 1'b0;
+      event_release <= 1'b0;
+    end else begin
+      event_commit <= commit_valid;
+      event_release <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_park <= commit_park;
+    event_commit_index <= commit_index;
+    event_release_index <= release_index;
+  end
+
   for (genvar i = 0; i < KEY_INDEXES; i++) begin : g_count
     logic       direct_in;
     logic       park_in;
+    logic       release_out;
+    logic       complete_out;
     logic [5:0] inflight;
     logic [6:0] parked;
-    logic release_out;
-    logic complete_out;
-    assign direct_in = commit_valid && !commit_park && commit_index == 6'(i);
-    assign park_in = commit_valid && commit_park && commit_index == 6'(i);
-    assign release_out = release_valid && release_index == 6'(i);
+    assign direct_in = event_commit && !event_park && event_commit_index == 6'(i);
+    assign park_in = event_commit && event_park && event_commit_index == 6'(i);
+    assign release_out = event_release && event_release_index == 6'(i);
     assign complete_out = complete_valid && complete_index == 6'(i);
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -330,8 +355,8 @@ module ide_keyslot import ide_pkg::*; (
         parked <= parked + 7'(park_in) - 7'(release_out);
       end
     end
-    assign inflight_nonzero[i] = inflight != 6'd0;
-    assign parked_nonzero[i] = parked != 7'd0;
+    assign inflight_nonzero[i] = inflight != 6'd0 || direct_in || release_out;
+    assign parked_nonzero[i] = park_in || (parked != 7'd0 && !(release_out && parked == 7'd1));
   end
 
 endmodule

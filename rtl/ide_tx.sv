@@ -226,7 +226,9 @@ module ide_tx import ide_pkg::*; (
     .core_in_reset   (core_in_reset)
   );
 
-  assign ring_out_frame = ring_frame_q && ring_rst_n;
+  // gated by the synchronizer output, which clears asynchronously, so that no port-to-port path
+  // from the asynchronous ring_rst_n remains for the 4 ns output budget
+  assign ring_out_frame = ring_frame_q && ring_core_rst_n;
 
   ring_cdc u_ring_cdc (
     .clk              (clk),

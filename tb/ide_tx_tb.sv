@@ -572,9 +572,15 @@ module ide_tx_tb;
   logic [7:0] frame_out [6];
   bit frame_present [6];
 
+  // a reset that falls exactly on the sampling edge is judged at the next edge, since in zero-delay
+  // simulation the flop clear behind ring_out_frame has not run yet at that instant
+  realtime ring_rst_fall = -1.0;
+  always @(negedge ring_rst_n)
+    ring_rst_fall = $realtime;
+
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
-    if (!ring_rst_n && ring_out_frame)
+    if (!ring_rst_n && ring_out_frame && $realtime != ring_rst_fall)
       fail("ring_out_frame is high during ring_rst_n");
     if (!ring_power_up && ring_rst_n && !ring_in_frame_sampled && (ring_out_frame || ring_out_data != 8'h00))
       fail($sformatf("ring output %0d/%02x without an input frame", ring_out_frame, ring_out_data));
