@@ -136,5 +136,5 @@ Second review
    * - S6
      - An asynchronous rst_n forces tl_ready low at any time in the cycle, so the transaction layer sees a beat both accepted and refused.
      - serious
-     - rst_n must be asserted synchronously to clk while the transaction layer runs. It has the tl_ input budget in the constraints, so the path to tl_ready is timed.
+     - rst_n must be asserted synchronously to clk while the transaction layer runs, at most 300 ps after the edge. The constraints give it that input delay, so the path to tl_ready is timed against the 450 ps tl_ready budget, and its pin stands beside tl_ready. With the 450 ps tl_ input budget on rst_n the path could not close (-93.6 ps after repair, run place-ru4-3).
      - functional constraints, timing at sign-off

@@ -218,4 +218,6 @@ The outline is a rectangle of 3:2 (width to height), sized from the first synthe
    * - east
      - keystream FIFO, cipher, GHASH, hash-subkey bank flush with the east edge (pins facing west), egress beside the dl_ pins
 
+Pins are placed by interface: tl_ on the west edge and dl_ on the east edge, both at the middle, and ring_, scan_, clk, ring_clk and ring_rst_n on the north edge with clk at its centre. rst_n stands on the west edge beside tl_ready, because tl_ready falls combinationally with it within the transaction layer's budgets.
+
 Every macro has its pins facing the logic and a channel of about 10 um in front of its pin edge for the pins' wiring and hold buffers. Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5, M6 and M7, and an M8 and M9 mesh that carries power only. M5 and M7 run north-south, so the east-west ring hops cross the banks on M6, and the M6 straps over the ring band take at most a fifth of its tracks.

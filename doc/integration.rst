@@ -47,7 +47,7 @@ The port budgets are 450 ps outside the block on tl_*, 400 ps on dl_* and 4 ns o
 Resets
 ------
 
-rst_n and ring_rst_n are active low. rst_n must be asserted and released synchronously to clk while the transaction layer is running, because tl_ready falls combinationally with it. It is timed with the tl_ input budget. ring_rst_n may be asserted asynchronously. The minimum lengths are 40 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. The effect of each reset is given in the interface chapter.
+rst_n and ring_rst_n are active low. rst_n must be asserted and released synchronously to clk while the transaction layer is running, driven from a register of the reset controller and arriving at most 300 ps after the clk edge, because tl_ready falls combinationally with it and must meet the transaction layer's 450 ps budget. Its pin stands on the west edge beside tl_ready. ring_rst_n may be asserted asynchronously. The minimum lengths are 40 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. The effect of each reset is given in the interface chapter.
 
 Register ring
 -------------

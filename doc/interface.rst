@@ -374,4 +374,4 @@ Each reset returns its own domain to idle. No port accepts a transfer while the 
      - 4 ring_clk cycles
      - STATUS, RESULT_DATA and the register ring clear, ring_out_frame is low and arriving frames are dropped. The staging registers are not cleared and must be written before the next load. A load in progress is dropped and leaves its slot invalid. A switch the core has already accepted stays.
 
-rst_n must be asserted and released synchronously to clk while the transaction layer is running, because tl_ready falls combinationally with it and the transaction layer samples tl_ready late in the cycle. ring_rst_n may be asserted asynchronously. The minimum lengths cover the reset synchronizers, the copy of each reset in the other domain, the clock-gate latches and the deepest synchronous clear. Either reset may be asserted in any cycle of a command's crossing between the clocks, and neither repeats nor invents a command.
+rst_n must be asserted and released synchronously to clk while the transaction layer is running, from a register of the reset controller and at most 300 ps after the clk edge at the pin, because tl_ready falls combinationally with it and must still meet the transaction layer's 450 ps budget. ring_rst_n may be asserted asynchronously. The minimum lengths cover the reset synchronizers, the copy of each reset in the other domain, the clock-gate latches and the deepest synchronous clear. Either reset may be asserted in any cycle of a command's crossing between the clocks, and neither repeats nor invents a command.

@@ -1,0 +1,78 @@
+FLOW_WORK ?= build/flow
+FLOW_CONFIG = $(CURDIR)/flow/config.mk
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ide_tx/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(FLOW_VERILOG),VERILOG_FILES='$(abspath $(FLOW_VERILOG))')
+
+FLOW_RTL = $(or $(FLOW_VERILOG),rtl/ide_pkg.sv $(filter-out rtl/ide_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FLOW_HOOKS = $(sort $(wildcard flow/hooks/*.tcl))
+
+# content stamps
+# A stage reruns when the hash of its inputs changes, never for a newer date.
+# Each stamp is rewritten only when its content differs.
+STAMP_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/stages/synth.mk flow/ide_tx_func.sdc
+STAMP_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sum flow/stages/floorplan.mk $(FLOW_HOOKS)
+STAMP_INPUTS_gplace = $(FLOW_STAMPS)/floorplan.sum flow/stages/place.mk
+STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum
+
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_DONT_USE) $(FLOW_CORES)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+.PHONY: FORCE synth floorplan gplace place ci-flow layout-image
+
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum
+$(FLOW_STAMPS)/gplace.sum: $(FLOW_STAMPS)/floorplan.sum
+$(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/gplace.sum
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum $(FLOW_STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/gplace.done: $(FLOW_STAMPS)/gplace.sum $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/gplace.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+gplace: $(FLOW_STAMPS)/gplace.done
+place: $(FLOW_STAMPS)/place.done
+
+# checks after global placement
+ci-flow: gplace
+	set -o pipefail; for mode in func shift; do \
+	  FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_MODE=$$mode \
+	  openroad -exit -no_splash flow/check_placed.tcl 2>&1 | tee $(FLOW_WORK)/check_placed_$$mode.log || exit 1; \
+	done
+	set -o pipefail; FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_splash \
+	  scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_WORK)/check_floorplan.log
+	signoff run signoff/ide_tx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# picture of the placed design
+FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
+layout-image: place
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' | openroad -exit -no_splash
+	LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$(FLOW_WORK)/3_place.def PNG_FILE=runs/ide_tx_placed.png \
+	  klayout -zz -r flow/layout_image.py

@@ -1,0 +1,111 @@
+Runs
+====
+
+Timing is at SS with placement parasitics and ideal clocks unless a record
+says otherwise. WNS is that of clk, and TNS leaves out the ``ring_out_frame``
+path, whose bound cannot be met as constrained (see ``place_ru4.rst``). Area
+and cells are standard cells without macros and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - synth-ru4-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,015
+     - 106,648
+     - first_synthesis.rst
+   * - synth-ru5-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,217
+     - 117,439
+     - first_synthesis.rst
+   * - place-ru4-1
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - place_ru4.rst
+   * - place-ru4-2
+     - detailed placement
+     - -329.2
+     - -141.4
+     - +36.5
+     - not measured, congestion estimate 1.10
+     - not run
+     - 13,829
+     - 108,345
+     - place_ru4.rst
+   * - floorplan-check-bad-pin
+     - check on place-ru4-2
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - floorplan_check_bad_pin.rst
+   * - ci-flow-1
+     - global placement and checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_flow.rst
+   * - ci-flow-2
+     - global placement and checks, area and cells after synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,645
+     - 98,624
+     - ci_flow.rst
+   * - place-ru4-3
+     - detailed placement
+     - -285.1
+     - -2.5
+     - +40.1
+     - not measured
+     - not run
+     - 12,447
+     - 100,145
+     - place_ru4.rst
+   * - place-ru4-3, timing repair
+     - placement with timing repair
+     - -93.6
+     - -0.1
+     - +22.2
+     - not measured
+     - not run
+     - 12,470
+     - 100,195
+     - place_ru4.rst
