@@ -69,7 +69,8 @@
       "+test=regerr",
       "+test=resets +seed=2",
       "+test=crossing +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=counts"
     ]
   },
   "spec": "doc/ide_tx.rst",

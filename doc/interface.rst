@@ -202,7 +202,7 @@ A key switch takes effect at a TLP boundary of its substream: the first TLP of t
    * - non-posted, completion
      - non-posted and completion of another substream
 
-Nothing passes a posted TLP, and the order within a substream is kept. A TLP that must follow parked TLPs joins their queue. A TLP that must park but follows no parked TLP takes an empty queue. The hold-off decision waits while a TLP would have to follow entries of both queues, while it must park and neither queue is empty, and while its queue cannot take a TLP of maximum size. A parked TLP takes two rows of 64 bits for its descriptor and one row per two DWs, out of 256 rows per queue, and a queue takes a new TLP only while more than 68 rows are free. While the decision waits, up to eight further beats are accepted into the input buffer before tl_ready falls. The head of a queue is released once its last beat is in the queue and its substream has no TLP in flight under the other slot. The output order of TLPs of different substreams that may pass each other is free.
+Nothing passes a posted TLP, and the order within a substream is kept. A TLP that must follow parked TLPs joins their queue. A TLP that must park but follows no parked TLP takes an empty queue. The hold-off decision waits while a TLP would have to follow entries of both queues, while it must park and neither queue is empty, and while its queue cannot take a TLP of maximum size. A parked TLP takes two rows of 64 bits for its descriptor and one row per two DWs, out of 256 rows per queue, and a queue takes a new TLP only while more than 68 rows are free. While the decision waits, up to eight further beats are accepted into the input buffer before tl_ready falls. The head of a queue is released once its last beat is in the queue and its substream has no TLP in flight under the other slot. A TLP that need not park is never parked, so it is issued ahead of every parked TLP of another substream that it may pass. TLPs leave on dl_* in the order in which they are issued. Otherwise the output order of TLPs of different substreams that may pass each other is free.
 
 A TLP takes its slot and its invocation count at the lookup, two cycles after its first beat is accepted, and keeps both while it is parked. In flight means from the hold-off decision (for a TLP that passes) or from the release (for a parked TLP) until one cycle after its last MAC beat is accepted on dl_*.
 

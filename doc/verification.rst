@@ -6,7 +6,7 @@ ide_tx is verified by one self-checking testbench, ide_tx_tb, which drives the p
 Testbench
 ---------
 
-The testbench instantiates ide_tx once as ``dut`` and reads tests/cases/NAME.hex for the run ``+test=NAME``. It applies clk at the period given by ``+period_ns`` and ring_clk at 8.0 ns, asynchronous to clk. Scan inputs are held low. Both resets are asserted from time zero and released at their minimum length, rst_n after 40 clk cycles and ring_rst_n after 4 ring_clk cycles. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and every error line gives the cycle, the case number of the script and the TLP or register concerned.
+The testbench instantiates ide_tx once as ``dut`` and reads tests/cases/NAME.hex for the run ``+test=NAME``. It applies clk at the period given by ``+period_ns``, unless the script sets another period for a case, and ring_clk at 8.0 ns, asynchronous to clk. Scan inputs are held low. Both resets are asserted from time zero and released at their minimum length, rst_n after 40 clk cycles and ring_rst_n after 4 ring_clk cycles. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and every error line gives the cycle, the case number of the script and the TLP or register concerned.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The testbench instantiates ide_tx once as ``dut`` and reads tests/cases/NAME.hex
      - function
    * - script interpreter
      - both
-     - executes the script in order: queues TLPs, sends ring frames, polls STATUS, applies resets, waits
+     - executes the script in order: queues TLPs, sends ring frames, polls STATUS, applies resets, sets the clk period, waits
    * - TLP driver
      - clk
      - offers queued TLPs on tl_* with optional random gaps, drives tl_stream with noise outside the tl_sop beat, asserts and releases rst_n
@@ -36,7 +36,7 @@ The testbench instantiates ide_tx once as ``dut`` and reads tests/cases/NAME.hex
      - clk
      - stops the run at 1,000,000 clk cycles, or 40,000 cycles after a wait that does not complete
 
-Expected TLPs are kept in one queue per substream, in the order in which their TLPs are offered. An IDE TLP on dl_* is taken from the queue of the substream that its prefix names, so the order within a substream is exact, and every beat (prefix, header, ciphertext and MAC) must equal the expected one. A TLP that the model expects to be discarded has no entry, so any output for it fails as an unexpected TLP.
+Expected TLPs are kept in one queue per substream, in the order in which their TLPs are offered. An IDE TLP on dl_* is taken from the queue of the substream that its prefix names, so the order within a substream is exact, and every beat (prefix, header, ciphertext and MAC) must equal the expected one. A TLP that the model expects to be discarded has no entry, so any output for it fails as an unexpected TLP. The script can also require one TLP to leave ahead of another, which is used where a TLP must pass parked TLPs of other substreams.
 
 The testbench keeps the next invocation count of every substream and slot, set when a load completes and advanced by every IDE TLP sent under that slot. The expected TLP must be the one computed with that count. A repeated count (IV reuse), a skipped count or a rewound count therefore fails, even where the model allows more than one slot for a TLP.
 
@@ -54,6 +54,8 @@ Checks
      - equal to the order of acceptance on tl_*
    * - order across substreams
      - a TLP leaves ahead of an earlier accepted one only where the interface's passing rule allows it
+   * - passing parked TLPs
+     - in directed cases, a TLP that need not park leaves ahead of the parked TLPs of other substreams that it may pass
    * - dl_* handshake
      - the beat and its flags stay unchanged until accepted, dl_sop on the first beat only
    * - tl_ready
@@ -119,7 +121,7 @@ Runs
      - count loaded at 2^64 - 3, so the third TLP and the ones after it are discarded and the slot becomes invalid, recovery with a new key, discard count saturating at 255
      - S4
    * - ``+test=refresh``
-     - one slot loaded twice with different keys, a switch with parked non-posted and completion TLPs and passing writes, two substreams switching at once with a TLP that must follow both queues, three refreshes under sustained posted writes
+     - one slot loaded twice with different keys, a switch with parked non-posted and completion TLPs and passing writes, two substreams switching at once with a TLP that must follow both queues, three refreshes under sustained posted writes, a posted write and a completion that must leave ahead of parked non-posted TLPs of two other substreams, one in each queue
      - R1, R2, R7, S2
    * - ``+test=regerr``
      - every register, frames for other nodes, responses and reserved frames, bad commands, every refusal code, a load followed at once by a switch, key and IV writes while busy, staging kept after commands
@@ -128,13 +130,20 @@ Runs
      - rst_n alone in mid-traffic with a beat offered in its first cycle and a new TLP in the first cycle after it, rst_n with a TLP half received and the rest offered after it, TLPs on a substream without a key after rst_n beside one that flows, rst_n while idle and just after a completed load, register accesses during a long rst_n, ring_rst_n alone in mid-traffic, frames in the first cycle of ring_rst_n and after it
      - R5, R6, R15, S4
    * - ``+test=crossing +verilator+rand+reset+2 +verilator+seed+5``
-     - from a random start state: rst_n in each of the first 48 cycles of a load's crossing and every second cycle from 96 to 174, rst_n in each of 48 cycles of a switch's crossing, ring_rst_n in each of 48 clk cycles of a switch's crossing, both resets together across a load, ring_rst_n just after a completed switch, ring_rst_n during a load, TLPs with fresh counts after the sweeps
+     - from a random start state: rst_n in each of the first 48 cycles of a load's crossing and every second cycle from 96 to 174, rst_n in each of 48 cycles of a switch's crossing, ring_rst_n in each of 48 clk cycles of a switch's crossing, both resets together across a load, ring_rst_n just after a completed switch, ring_rst_n during a load, TLPs with fresh counts after the sweeps, then loads, switches, queries and a bad command with clk at 3.25 ns
      - R5, R6, S1, S3
    * - ``+test=murphi``
      - one directed case for each counterexample of the Murphi models, under the counterexample's name: holdoff_release_whole_head, release_meets_passing_issue (swept over 16 cycles), switch_between_lookup_and_issue (swept over 24 cycles), load_refused_while_pending_switch, ring_reset_drops_load, counter_exhaustion, back_to_back_minimum_tlps and counter_write_meets_lookup, with a full hold-off queue before the last two
      - M rows
+   * - ``+test=counts``
+     - every substream in turn: a TLP under slot 1, a switch to slot 0 and one back to slot 1, each with two TLPs parked behind one held in flight by dl_ready low, and after every drain a load of the slot just left, which must give result 0. Then, after the traffic of all substreams, a switch to slot 1, a TLP and a load of slot 0 on every substream
+     - S2
 
 Every run uses its resets at their minimum lengths at power-up, both together. Only ``crossing`` starts from random state. Gate-level runs repeat all runs from further random starts.
+
+The refusal with result 2 is how ``counts`` reads the in-flight and parked counts of every substream and slot. A count that does not return to zero refuses the load or the switch, or holds the parked TLPs of its substream until the drain times out.
+
+The last case of ``crossing`` runs clk at 3.25 ns. At 1.0 GHz the core takes a command three to four clk cycles after the request toggles, which always falls in the first ring_clk cycle after the write. At 3.25 ns it falls 9.75 to 13 ns after the toggle, in the second ring_clk cycle, so the staged command must hold for longer than one ring_clk cycle. The period is chosen so that no clk edge meets a ring_clk edge.
 
 Figures
 -------
@@ -172,6 +181,33 @@ The bench builds with Verilator 5 from the repository root, with the ASAP7 seque
    build/bench/obj/ide_tx_tb +test=workload +period_ns=1.0
 
 tb/run_bench.sh checks the model, builds the bench, runs every run and ends with a line of the form ``N passed, M failed``. Add ``+verbose`` to a run to list every IDE TLP with its substream, slot and count, and every assertion of rst_n.
+
+Mutation check
+--------------
+
+The sign-off mutant check reruns the bench on copies of the synthesized design that each carry one change. The mutants below are caught only by the checks given for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - mutant
+     - change
+     - caught by
+   * - 2
+     - bit 0 of the in-flight count of substream 8, slot 0, inverted in every cycle
+     - ``counts``, the count stays nonzero and the parked TLPs of substream 8 never leave
+   * - 22
+     - every parking event also counted in the parked count of substream 14, slot 1
+     - ``counts``, the load of substream 14, slot 1 is refused with result 2
+   * - 10
+     - a parked non-posted TLP counted as posted in its queue, so later TLPs of other substreams park behind it
+     - ``refresh``, the passing write and completion leave after the parked TLPs
+   * - 29
+     - bit 0 of the staged command op inverted in every ring_clk cycle after the write
+     - ``crossing``, the load at 3.25 ns gives result 6
+
+Three mutants are not visible at the ports. Mutants 1 and 16 hold a clock-gate enable high, which costs power only. Mutant 27 writes back the count of a discarded TLP. Such a TLP uses the active slot, which is invalid or exhausted, and that slot can be used again only after a load, which writes the count first.
 
 Not covered
 -----------

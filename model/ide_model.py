@@ -197,10 +197,12 @@ OP_LATENCY_MARK = 0x0B
 OP_FIGURE_LATENCY = 0x0C
 OP_FIGURE_TIME = 0x0D
 OP_CASE = 0x0E
+OP_CLOCK = 0x0F
 OP_RING = 0x10
 OP_POLL = 0x11
 OP_CMD_RETRY = 0x12
 OP_IMPLY = 0x13
+OP_ORDER = 0x14
 OP_CORE_RESET = 0x20
 OP_CORE_RESET_WAIT = 0x21
 OP_RING_RESET = 0x22
@@ -656,6 +658,12 @@ class Case:
         self.emit([(OP_IMPLY << 24) | (var_a << 4) | var_b, mask_a, value_a, mask_b, value_b],
                   "if var%d & %x == %x then var%d & %x == %x" % (var_a, mask_a, value_a, var_b, mask_b, value_b))
 
+    def order(self, first, second):
+        self.emit([OP_ORDER << 24, first, second], "tlp %d leaves ahead of tlp %d" % (first, second))
+
+    def clock(self, period_ps):
+        self.emit([(OP_CLOCK << 24) | period_ps], "clk period %d ps" % period_ps if period_ps else "clk period from +period_ns")
+
     def figure_time(self, number, name):
         self.emit([(OP_FIGURE_TIME << 24) | number], "figure %s" % name)
 
@@ -974,6 +982,43 @@ def run_refresh():
         case.tlp(4, *memory_write(rng, 8, True))
     case.drain()
     case.query(number)
+
+    case.case("a posted write and a completion pass parked non-posted tlps of other substreams in both queues")
+    parked_numbers = (3 * 5 + 1, 3 * 6 + 1)
+    for number in parked_numbers + (3 * 7, 3 * 7 + 2):
+        case.setup(number, random_key(rng), rng.getrandbits(32), rng.getrandbits(20))
+    case.tlp(5, *memory_read(rng))
+    case.tlp(6, *memory_read(rng))
+    case.tlp(7, *memory_write(rng, 2, True))
+    case.tlp(7, *completion(rng, 1))
+    case.drain()
+    for number in parked_numbers:
+        case.load(number, 0, random_key(rng), rng.getrandbits(32), rng.getrandbits(20))
+    case.dl_ready(0)
+    case.tlp(5, *memory_read(rng))
+    case.tlp(6, *memory_read(rng))
+    case.tl_idle()
+    case.wait(40)
+    # the second parked tlp follows no parked tlp of its own substream, so it takes the other queue
+    parked = []
+    for number in parked_numbers:
+        case.switch(number, 0)
+        parked.append(case.sequence)
+        case.tlp(number // 3, *config_write(rng, 1))
+        case.tl_idle()
+        case.wait(40)
+    passing = [case.sequence, case.sequence + 1]
+    case.tlp(7, *memory_write(rng, 4, True))
+    case.tlp(7, *completion(rng, 3))
+    case.tl_idle()
+    case.wait(100)
+    case.dl_ready(1)
+    case.drain()
+    for first in passing:
+        for second in parked:
+            case.order(first, second)
+    for number in parked_numbers:
+        case.query(number)
     case.end()
     return case
 
@@ -1329,6 +1374,25 @@ def run_crossing():
     case.tlp(1, *memory_write(rng, 2, True))
     case.drain()
     dropped_command_cases(case)
+
+    # at 3.25 ns the core takes each command in the second ring_clk cycle after the write,
+    # and no clk edge meets a ring_clk edge
+    case.case("commands with clk at 3.25 ns")
+    case.clock(3250)
+    number = 3 * 2
+    case.load(number, 1, random_key(rng), 0x5C0C0001, 0x60, force=True)
+    case.query(number)
+    case.switch(number, 1)
+    case.query(number)
+    case.tlp(2, *memory_write(rng, 3, True))
+    case.drain()
+    case.load(number, 0, random_key(rng), 0x5C0C0002, 0x70)
+    case.command(0, number, 0, BAD_COMMAND)
+    case.switch(number, 0)
+    case.tlp(2, *memory_write(rng, 2, False))
+    case.drain()
+    case.query(number)
+    case.clock(0)
     case.end()
     return case
 
@@ -1480,8 +1544,69 @@ def run_murphi():
     return case
 
 
+def run_counts():
+    case = Case("counts", 23)
+    rng = case.random
+    power_up(case)
+
+    def traffic(number, length):
+        stream, tclass = divmod(number, 3)
+        if tclass == 0:
+            return stream, memory_write(rng, length, length % 2 == 0)
+        if tclass == 1:
+            return stream, config_write(rng, 1) if length % 2 else memory_read(rng)
+        return stream, completion(rng, length)
+
+    def send(number, length):
+        stream, tlp = traffic(number, length)
+        case.tlp(stream, *tlp)
+
+    # the tlp sent with dl_ready low stays in flight under the old slot, so the two after the switch park
+    def switch_with_parked(number, slot):
+        case.dl_ready(0)
+        send(number, rng.randrange(1, 5))
+        case.tl_idle()
+        case.wait(40)
+        case.switch(number, slot)
+        send(number, rng.randrange(1, 5))
+        send(number, rng.randrange(1, 5))
+        case.tl_idle()
+        case.wait(40)
+        case.dl_ready(1)
+        case.drain()
+
+    def load(number, slot):
+        case.load(number, slot, random_key(rng), rng.getrandbits(32), rng.getrandbits(24))
+
+    for number in range(SUBSTREAMS):
+        case.case("in-flight and parked counts of substream %d, both slots" % number)
+        load(number, 1)
+        case.switch(number, 1)
+        send(number, 2)
+        case.drain()
+        load(number, 0)
+        switch_with_parked(number, 0)
+        load(number, 1)
+        switch_with_parked(number, 1)
+        load(number, 0)
+        case.switch(number, 0)
+        send(number, 3)
+        case.drain()
+        load(number, 1)
+
+    case.case("every count is still zero after the traffic of all substreams")
+    for number in range(SUBSTREAMS):
+        case.switch(number, 1)
+        send(number, 1)
+        case.drain()
+        load(number, 0)
+        case.query(number)
+    case.end()
+    return case
+
+
 RUNS = [run_workload, run_idle, run_latency, run_back3dw, run_mixed, run_wrap, run_refresh,
-        run_regerr, run_resets, run_crossing, run_murphi]
+        run_regerr, run_resets, run_crossing, run_murphi, run_counts]
 
 
 def write_cases(directory):

@@ -23,10 +23,12 @@ module ide_tx_tb;
   localparam logic [7:0] OP_FIGURE_LATENCY = 8'h0C;
   localparam logic [7:0] OP_FIGURE_TIME = 8'h0D;
   localparam logic [7:0] OP_CASE = 8'h0E;
+  localparam logic [7:0] OP_CLOCK = 8'h0F;
   localparam logic [7:0] OP_RING = 8'h10;
   localparam logic [7:0] OP_POLL = 8'h11;
   localparam logic [7:0] OP_CMD_RETRY = 8'h12;
   localparam logic [7:0] OP_IMPLY = 8'h13;
+  localparam logic [7:0] OP_ORDER = 8'h14;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_CORE_RESET_WAIT = 8'h21;
   localparam logic [7:0] OP_RING_RESET = 8'h22;
@@ -41,6 +43,7 @@ module ide_tx_tb;
   // clocks and resets
 
   real period_ns = 1.0;
+  real nominal_period_ns = 1.0;
   real ring_phase_ns = 0.3;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -50,6 +53,7 @@ module ide_tx_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    nominal_period_ns = period_ns;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -182,6 +186,7 @@ module ide_tx_tb;
       OP_POLL: return 4;
       OP_CMD_RETRY: return 3;
       OP_IMPLY: return 5;
+      OP_ORDER: return 3;
       OP_RING_RESET: return 2;
       OP_RING_RESET_FRAME: return 6;
       OP_CMD_RESET: return 4;
@@ -205,6 +210,8 @@ module ide_tx_tb;
   int tlp_index_of_sequence [MAX_TLPS];
   int tlp_epoch [MAX_TLPS];
   int outstanding [$];
+  int leave_rank [MAX_TLPS];
+  int leave_count = 0;
 
   function automatic bit may_pass(int later, int earlier);
     int later_substream = substream_of(tlp_index_of_sequence[later]);
@@ -486,6 +493,7 @@ module ide_tx_tb;
     next_count[2 * s + slot]++;
     if (complete) begin
       tlps_checked++;
+      leave_rank[sequence_number] = leave_count++;
       check_order(sequence_number);
     end
   endtask
@@ -887,6 +895,10 @@ module ide_tx_tb;
           case_number = int'(argument);
           $display("case %0d at cycle %0d", case_number, cycle);
         end
+        OP_CLOCK: begin
+          period_ns = argument == 0 ? nominal_period_ns : real'(argument) / 1000.0;
+          $display("clk period %0.3f ns from cycle %0d", period_ns, cycle);
+        end
         OP_TLP: begin
           expect_tlp(pc);
           tl_queue.push_back(pc);
@@ -957,6 +969,14 @@ module ide_tx_tb;
             fail($sformatf("%08x under %08x is %08x, so %08x under %08x must be %08x", vars[a], script[pc + 1],
                            script[pc + 2], vars[b], script[pc + 3], script[pc + 4]));
         end
+        OP_ORDER: begin
+          int first = int'(script[pc + 1]);
+          int second = int'(script[pc + 2]);
+          if (leave_rank[first] < 0 || leave_rank[second] < 0)
+            fail($sformatf("tlp %0d or tlp %0d never left whole", first, second));
+          else if (leave_rank[second] < leave_rank[first])
+            fail($sformatf("tlp %0d left ahead of tlp %0d, which needed no parking and may pass it", second, first));
+        end
         OP_CORE_RESET: begin
           core_reset(int'(argument[15:0]), int'(argument[17:16]), argument[18]);
           if (argument[19])
@@ -984,6 +1004,8 @@ module ide_tx_tb;
     string path;
     for (int i = 0; i < 48; i++)
       next_count[i] = 0;
+    for (int i = 0; i < MAX_TLPS; i++)
+      leave_rank[i] = -1;
     for (int i = 0; i < 24; i++) begin
       expected_head[i] = 0;
       expected_tail[i] = 0;

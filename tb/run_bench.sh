@@ -28,6 +28,7 @@ runs=(
   "+test=resets +seed=2"
   "+test=crossing +verilator+rand+reset+2 +verilator+seed+5"
   "+test=murphi"
+  "+test=counts"
 )
 
 # rtl sources from design.json when it exists, with the macro models beside them
