@@ -23,7 +23,7 @@ lint:
 
 # sign-off checks that need only the sources
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # own checks: reset x-check and slvt share
 xcheck:

@@ -43,7 +43,7 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,bench,mutants`, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with its checks and `signoff run --early` |
 | `make bench` | all testbench runs, ending in a pass count |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
