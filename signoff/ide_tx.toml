@@ -93,3 +93,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# own checks seen to fail
+[[fault]]
+patch = "tests/faults/xcheck_dl_valid_reset.patch"
+command = "bash scripts/xcheck_reset.sh"
+says = "FAIL dl_valid known after reset"
