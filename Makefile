@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ide_tx.toml
 JOBS ?= 8
 
-.PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt
+.PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check
 
 all: bench
 
@@ -31,6 +31,13 @@ xcheck:
 
 check-vt:
 	ODB=$(ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+# scan shift through every chain, clock insertion and skew per corner and mode
+scan-shift:
+	bash scripts/scan_shift.sh $(ODB)
+
+clock-check:
+	ODB=$(ODB) openroad -no_init -no_splash -exit scripts/clock_tree_check.tcl
 
 include model/murphi/murphi.mk
 include flow/flow.mk
