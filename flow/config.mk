@@ -35,3 +35,4 @@ include $(FLOW_DIR)/stages/synth.mk
 include $(FLOW_DIR)/stages/floorplan.mk
 include $(FLOW_DIR)/stages/place.mk
 include $(FLOW_DIR)/stages/cts.mk
+include $(FLOW_DIR)/stages/route.mk

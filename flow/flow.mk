@@ -14,26 +14,34 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(FLOW_VERILOG),VERILOG_FILES='$(abspath $(FLOW_VERILOG))')
 
 FLOW_RTL = $(or $(FLOW_VERILOG),rtl/ide_pkg.sv $(filter-out rtl/ide_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-FLOW_HOOKS = $(sort $(wildcard flow/hooks/*.tcl))
+FLOORPLAN_HOOKS = $(addprefix flow/hooks/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
 
 # content stamps
 # A stage reruns when the hash of its inputs changes, never for a newer date.
 # Each stamp is rewritten only when its content differs.
 STAMP_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/stages/synth.mk flow/ide_tx_func.sdc
-STAMP_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sum flow/stages/floorplan.mk $(FLOW_HOOKS)
-STAMP_INPUTS_gplace = $(FLOW_STAMPS)/floorplan.sum flow/stages/place.mk
-STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum
+STAMP_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sum flow/stages/floorplan.mk $(FLOORPLAN_HOOKS)
+STAMP_INPUTS_gplace = $(FLOW_STAMPS)/floorplan.sum flow/stages/place.mk flow/hooks/scan_stitch.tcl
+STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum flow/hooks/vt_recover.tcl
+STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl
+STAMP_INPUTS_route = $(FLOW_STAMPS)/groute.sum
+STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(FLOW_DONT_USE) $(FLOW_CORES)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
-.PHONY: FORCE synth floorplan gplace place ci-flow layout-image
+.PHONY: FORCE synth floorplan gplace place cts groute route finish ci-flow layout-image
 
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum
 $(FLOW_STAMPS)/gplace.sum: $(FLOW_STAMPS)/floorplan.sum
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/gplace.sum
+$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum
+$(FLOW_STAMPS)/groute.sum: $(FLOW_STAMPS)/cts.sum
+$(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/groute.sum
+$(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/route.sum
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
 	$(ORFS) clean_synth
@@ -48,14 +56,38 @@ $(FLOW_STAMPS)/gplace.done: $(FLOW_STAMPS)/gplace.sum $(FLOW_STAMPS)/floorplan.d
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# The tree starts from 3_place.odb, which ORFS copies from before the timing
+# repair, so the repaired database takes its place.
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/gplace.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	touch $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(FLOW_STAMPS)/groute.done: $(FLOW_STAMPS)/groute.sum $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/groute.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/route.done
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gplace: $(FLOW_STAMPS)/gplace.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+groute: $(FLOW_STAMPS)/groute.done
+route: $(FLOW_STAMPS)/route.done
+finish: $(FLOW_STAMPS)/finish.done
 
 # checks after global placement
 ci-flow: gplace

@@ -51,12 +51,10 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# ring_rst_n is asynchronous and enters only its reset synchronizer, so it
-# is bounded like a crossing and has no hold check. Its zero input delay on
-# ring_clk only gives the bound a start, which OpenSTA needs at a port.
-set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# The ring reset is held inactive while the chains shift. With scan_mode
+# bypassing its synchronizer it would otherwise reach ring_out_frame
+# combinationally, a path that shift never uses.
+set_case_analysis 1 [get_ports ring_rst_n]
 
 # clock crossings
 # clk and ring_clk stay asynchronous in shift. Chain 7 alone runs on

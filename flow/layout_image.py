@@ -12,14 +12,15 @@ placed = pya.Layout()
 placed.read(os.environ["DEF_FILE"], options)
 top = placed.top_cell()
 
-# a flat picture: die, standard cells, channels, macros and signal pins
+# a flat picture: die, cell density, channels, macros and signal pins
 picture = pya.Layout()
 picture.dbu = placed.dbu
 sheet = picture.create_cell("ide_tx")
 layers = {}
-styles = [
-    ("die", 0xf4f4f4, 0xa0a0a0),
-    ("cells", 0xd0d0d0, 0xd0d0d0),
+shades = [0xf0f0f0, 0xd8d8d8, 0xb8b8b8, 0xe8c070, 0xe08030, 0xc03020]
+styles = [("die", 0xf4f4f4, 0xa0a0a0)]
+styles += [("density%d" % step, shade, shade) for step, shade in enumerate(shades)]
+styles += [
     ("channels", 0x9fd8b8, 0x20a060),
     ("macros", 0x4070c0, 0x2050a0),
     ("pins", 0xd02020, 0xd02020),
@@ -34,13 +35,35 @@ for name in os.environ["LEF_FILES"].split():
         for macro, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", lef.read(), re.S | re.M):
             sizes[macro] = pya.Box(0, 0, round(float(width) / placed.dbu), round(float(height) / placed.dbu))
 
-sheet.shapes(layers["die"]).insert(top.bbox())
-grow = int(1.0 / placed.dbu)
+# Standard-cell area is summed in tiles of 16 rows square and shaded in
+# steps of 20% of the tile, from under 20% to 100% (tap cells included).
+die = top.bbox()
+sheet.shapes(layers["die"]).insert(die)
+tile = int(16 * 0.27 / placed.dbu)
+columns = die.width() // tile + 1
+rows = die.height() // tile + 1
+used = [[0.0] * rows for _ in range(columns)]
 for instance in top.each_inst():
     if instance.cell.name.startswith("fakeram"):
         sheet.shapes(layers["macros"]).insert(sizes[instance.cell.name].transformed(instance.trans))
-    else:
-        sheet.shapes(layers["cells"]).insert(instance.bbox())
+        continue
+    if instance.cell.name not in sizes:
+        continue
+    box = sizes[instance.cell.name].transformed(instance.trans)
+    centre = box.center()
+    column = min(columns - 1, max(0, (centre.x - die.left) // tile))
+    row = min(rows - 1, max(0, (centre.y - die.bottom) // tile))
+    used[column][row] += box.area()
+for column in range(columns):
+    for row in range(rows):
+        if used[column][row] == 0:
+            continue
+        step = min(len(shades) - 1, int(5 * used[column][row] / tile ** 2))
+        left = die.left + column * tile
+        bottom = die.bottom + row * tile
+        sheet.shapes(layers["density%d" % step]).insert(pya.Box(left, bottom, left + tile, bottom + tile))
+
+grow = int(1.0 / placed.dbu)
 for source, target, margin in (("PLACEMENT_BLK", "channels", 0), ("M4.PIN", "pins", grow), ("M5.PIN", "pins", grow)):
     index = placed.find_layer(pya.LayerInfo(source))
     if index is not None:
@@ -56,7 +79,7 @@ for number, (name, fill, frame) in enumerate(styles):
     properties.source = "%d/0" % (number + 1)
     properties.fill_color = fill
     properties.frame_color = frame
-    properties.dither_pattern = 0
+    properties.dither_pattern = 1 if name == "channels" else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

@@ -93,3 +93,16 @@ placement).
    * - cell area after synthesis (um2)
      - 13,020.7
      - 11,644.6
+
+Run ``ci-flow-3`` repeated the target in the build folder of run
+``place-ru4-4``, after the stage targets beyond placement were added. Its
+global placement was current, so only the checks and the early sign-off run
+were done (2 min 8 s). Both modes of ``flow/check_placed.tcl`` and
+``scripts/check_floorplan.tcl`` passed with 0 failures, and the early run
+ended as before::
+
+   PASS  sdc          23 of 23 items passed, 92 s
+   SIGNOFF PARTIAL ide_tx (not signed off): 5 passed
+
+The stamps now hash the hooks of each stage with that stage alone, so an
+edit to a clock-tree hook no longer reruns the floorplan.

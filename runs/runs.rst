@@ -4,7 +4,8 @@ Runs
 Timing is at SS with placement parasitics and ideal clocks unless a record
 says otherwise. WNS is that of clk, and TNS leaves out the ``ring_out_frame``
 path, whose bound cannot be met as constrained (see ``place_ru4.rst``). Area
-and cells are standard cells without macros and taps.
+and cells are standard cells without macros and taps. From the clock tree
+on, clocks are propagated and hold is the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,93 @@ and cells are standard cells without macros and taps.
      - 12,470
      - 100,195
      - place_ru4.rst
+   * - place-ru4-4
+     - placement with SLVT recovery and timing repair
+     - -0.3
+     - -0.0003
+     - +12.1
+     - not measured
+     - not run
+     - 12,451
+     - 100,247
+     - place_vt.rst
+   * - cts-ru4-1
+     - clock tree, stopped in repair (EST-0104)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - cts-ru4-2
+     - clock tree with repair
+     - +2.2
+     - 0.0
+     - +15.8
+     -
+     - not run
+     - 13,323
+     - 110,086
+     - clock_tree.rst
+   * - groute-ru4-1
+     - global route of cts-ru4-2
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 13,388
+     - 110,402
+     - clock_tree.rst
+   * - cts-ru4-3
+     - clock tree, gates at the root
+     - +2.2
+     - 0.0
+     - +14.3
+     -
+     - not run
+     - 13,325
+     - 110,064
+     - clock_tree.rst
+   * - groute-ru4-2
+     - global route of cts-ru4-3
+     - +20.1
+     - 0.0
+     - +20.0
+     - 0
+     - not run
+     - 13,397
+     - 110,435
+     - clock_tree.rst
+   * - ci-flow-3
+     - checks after global placement of place-ru4-4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_flow.rst
+   * - cts-ru4-4
+     - clock tree, rerun of cts-ru4-3
+     - +2.2
+     - 0.0
+     - +14.3
+     -
+     - not run
+     - 13,325
+     - 110,064
+     - clock_tree.rst
+   * - groute-ru4-3
+     - global route, rerun of groute-ru4-2
+     - +20.1
+     - 0.0
+     - +20.0
+     - 0
+     - not run
+     - 13,397
+     - 110,435
+     - clock_tree.rst

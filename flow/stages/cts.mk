@@ -1,3 +1,8 @@
+# The tree is built of SLVT buffers for the shortest insertion delay. They
+# are about a thousand cells, a small part of the SLVT share.
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+
 # Port budgets follow the built tree, so timing repair after the tree runs in
 # the hook once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
