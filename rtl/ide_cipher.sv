@@ -188,8 +188,8 @@ module ide_cipher import ide_pkg::*; #(
     end
   end
 
-  // TLP sequencing: header and ciphertext go to GHASH and the egress, pad and lengths to GHASH alone.
-  // TLPs without payload can end faster than their E(K, J0) leaves the ring, so the J0 blocks still due are counted.
+  // tlp sequencing, header and ciphertext to GHASH and the egress, pad and lengths to GHASH alone
+  // a TLP without payload can end before its E(K, J0) leaves the ring, so the J0 blocks still due are counted
   state_t      state;
   logic [1:0]  header_index;
   logic        hdr4;

@@ -67,8 +67,8 @@ module ring_node (
     endcase
   end
 
-  // A frame already running when the reset ends is dropped whole, so that no partial frame is
-  // forwarded or executed. The node takes frames once it has seen ring_in_frame low.
+  // a frame already running when the reset ends is dropped whole, so that no partial frame is
+  // forwarded or executed, and frames are taken once ring_in_frame has been seen low
   assign taking = ring_in_frame && armed;
 
   always_ff @(posedge ring_clk) begin
