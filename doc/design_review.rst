@@ -131,10 +131,10 @@ Second review
    * - S5
      - The setup reserve for the kit update (40 ps) is smaller than its estimated cost (30 to 55 ps), and the clock tree may use the whole skew limit before the update.
      - serious
-     - At RTL freeze the round path and the GHASH loop must keep at least 55 ps of setup slack at SS, and the clock tree is built to at most 60 ps of skew, which keeps 20 ps for the update.
-     - placement and clock-tree run records
+     - At RTL freeze the round path and the GHASH loop must keep at least 55 ps of setup slack at SS, and the clock tree is built to at most 60 ps of skew, which keeps 20 ps for the update. Not met yet: the round path has +25.6 ps at global route (groute-ru4-2) and the GHASH loop +163.0 ps, and the tree reads 119.3 ps of skew at SS (cts-ru4-3).
+     - placement and clock-tree run records, clock-tree check
    * - S6
      - An asynchronous rst_n forces tl_ready low at any time in the cycle, so the transaction layer sees a beat both accepted and refused.
      - serious
-     - rst_n must be asserted synchronously to clk while the transaction layer runs, at most 300 ps after the edge. The constraints give it that input delay, so the path to tl_ready is timed against the 450 ps tl_ready budget, and its pin stands beside tl_ready. With the 450 ps tl_ input budget on rst_n the path could not close (-93.6 ps after repair, run place-ru4-3).
+     - rst_n must be asserted synchronously to clk while the transaction layer runs, at most 300 ps after the edge. The constraints give it that input delay, so the path to tl_ready is timed against the 450 ps tl_ready budget, and its pin stands beside tl_ready. With the 450 ps tl_ input budget on rst_n the path could not close (-93.6 ps after repair, run place-ru4-3). With 300 ps it has +103.7 ps after placement (place-ru4-4) and +108.0 ps at global route (groute-ru4-2).
      - functional constraints, timing at sign-off
