@@ -4,23 +4,28 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 ![ide_tx after placement](runs/ide_tx_placed.png)
 
-The design is not signed off. The RTL, testbench and reference model are complete, and the flow reaches detailed placement. Routing, GDS and the sign-off run are still to come.
+The design is not signed off. The RTL, testbench, reference model and Murphi models are complete, and the flow reaches global routing with no overflow and positive setup slack at SS. Detailed routing, GDS and the whole sign-off run are still to come. State as of the commit that carries this README; figures name their runs, recorded in runs/.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS with OCV | WNS -329 ps after placement (not met) | place-ru4-2 |
+| clock at SS with OCV | 1.0 GHz, no setup violation | WNS -0.3 ps after placement, +20.1 ps at global route | place-ru4-4, groute-ru4-2 |
+| hold, SS and FF | no violation | +20.0 ps at global route (estimated parasitics) | groute-ru4-2 |
 | throughput, tx_busy_pct | at least 99.5 | 100.00 (4-DW), 100.00 (3-DW) | bench workload, back3dw |
 | first ciphertext | at most 36 cycles | 31 | bench latency |
-| SLVT share | at most 35% of cells | 39.0% (not met) | place-ru4-2 |
+| SLVT share | at most 35% of cells | 13.4% | cts-ru4-3 |
+| clk insertion delay | at most 350 ps (build target 320) | 360.6 ps at SS, not met | cts-ru4-3 |
+| clk skew | at most 80 ps (build target 60) | 119.3 ps at SS, not met | cts-ru4-3 |
+| setup reserve of the round path at freeze | at least 55 ps | +25.6 ps, not met | groute-ru4-2 |
+| routing overflow | none | 0 | groute-ru4-2 |
 | idle power | at most 15% of full load | not measured | |
-| clk insertion delay and skew | 350 ps and 80 ps | no clock tree yet | |
 | static IR drop | 3% per rail | not run | |
-| setup and hold at SS, hold at FF | no violation | not routed | |
-| size | about 50,000 placed cells | 108,345 placed cells | place-ru4-2 |
+| testbench coverage | 90% of lines and branches | 99.0% and 97.3% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control passed | signoff mutants |
+| size | about 50,000 placed cells (first estimate) | 100,247 placed, 110,064 after the clock tree | place-ru4-4, cts-ru4-3 |
 
-Figures come from the runs named, which are recorded in runs/. The size is twice the first estimate because the table S-boxes were chosen for the round path's delay (see the first-synthesis record); ROUND_UNITS = 4 is the setting nearest the planned size.
+The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. The clock figures come from placement parasitics, and the slack figures before routing from estimated parasitics, so all of them are estimates. Every figure that rests on the fakeram views is an estimate too, because those views are typical only. signoff/pending lists the open targets.
 
 ## Layout of the repository
 
@@ -47,4 +52,6 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make bench` | all testbench runs, ending in a pass count |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
-| `make xcheck`, `make check-vt` | the four-state reset check and the SLVT share |
+| `make cts`, `make groute`, `make route`, `make finish` | the later stages (route and finish not yet run through) |
+| `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
+| `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
