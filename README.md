@@ -4,7 +4,7 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 ![ide_tx after placement](runs/ide_tx_placed.png)
 
-The design is not signed off. The RTL, testbench, reference model and Murphi models are complete, and the flow reaches global routing with no overflow and positive setup slack at SS. Detailed routing, GDS and the whole sign-off run are still to come. State as of the commit that carries this README; figures name their runs, recorded in runs/.
+The design is not signed off. The RTL, testbench, reference model and Murphi models are complete, and the flow reaches global routing with no overflow and positive setup slack at SS. Detailed routing, GDS and the whole sign-off run are still to come. The flow figures come from the RTL of commit 13a6383, which later commits changed only in comments, and each figure names its run, recorded in runs/.
 
 ## Targets
 
