@@ -138,3 +138,36 @@ Second review
      - serious
      - rst_n must be asserted synchronously to clk while the transaction layer runs, at most 300 ps after the edge. The constraints give it that input delay, so the path to tl_ready is timed against the 450 ps tl_ready budget, and its pin stands beside tl_ready. With the 450 ps tl_ input budget on rst_n the path could not close (-93.6 ps after repair, run place-ru4-3). With 300 ps it has +103.7 ps after placement (place-ru4-4) and +108.0 ps at global route (groute-ru4-2).
      - functional constraints, timing at sign-off
+
+Murphi models
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A TLP parks behind a switch while its old-slot predecessor is still leaving. The predecessor's last beat is accepted, the parked head is released while its own beats are still arriving, and the two-DW read overtakes the one-DW write.
+     - serious
+     - A queue head is released only once its last beat is in the queue.
+     - message model, ``murphi`` (holdoff_release_whole_head)
+   * - M2
+     - A load stores its count in the cycle in which a TLP of another substream is looked up in the same counter bank, so the single-port bank gets two accesses.
+     - serious
+     - A load writes IV_FIXED and its count only in cycles in which no lookup or write-back uses that bank.
+     - pipeline model, ``murphi`` (counter_write_meets_lookup)
+   * - M3
+     - Lookups closer than the pipeline depth would read a count before the previous TLP's write-back.
+     - none
+     - No fix needed, since a TLP is at least three beats long and lookups are at least three cycles apart. The case stays as a test.
+     - pipeline model, ``murphi`` (back_to_back_minimum_tlps)
+   * - M4
+     - A released TLP and a passing TLP enter the payload FIFO in the same cycle, so their beats interleave, or both take its last place and it overflows.
+     - serious
+     - The payload FIFO takes one whole TLP at a time, and its space is reserved at the lookup.
+     - pipeline model, ``murphi`` (release_meets_passing_issue)
