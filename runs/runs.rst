@@ -200,3 +200,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,397
      - 110,435
      - clock_tree.rst
+   * - route-ru4-1
+     - detailed route, killed at 10% (out of memory)
+     -
+     -
+     -
+     -
+     - 0 at 10%
+     -
+     -
+     - route_ru4.rst
