@@ -106,3 +106,11 @@ ended as before::
 
 The stamps now hash the hooks of each stage with that stage alone, so an
 edit to a clock-tree hook no longer reruns the floorplan.
+
+Run ``ci-4`` ran ``bash .ci/run`` on a clean clone of commit 38c6942 with
+HOME unset, as CI does. Every step passed (``ci: 4 passed, 0 failed``,
+exit 0) in about 30 minutes: the model check, the four-state reset check
+(11 of 11), ``signoff run --only lock,design,bench,coverage,mutants``
+(mutants 935 s, 27 of 30 caught) and ``make ci-flow`` with the early
+sign-off run (5 of 5 passed, SIGNOFF PARTIAL). A detailed route ran on the
+same machine at the time, so the figure is longer than CI alone needs.
