@@ -202,9 +202,9 @@ The round path and the GHASH loop are single-cycle loops, so no pipeline stage c
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2 (width to height), sized from the synthesis with scan flops for a starting utilization of 54%, and fixed at RTL freeze. The floorplan hook computes it from the synthesized netlist. Every DFFHQN is counted at the area of the SDFH that replaces it, and the die height is rounded up to an even number of rows.
+The outline is a rectangle of 3:2 (width to height), sized from the synthesis with scan flops for a starting utilization of 54%. Every DFFHQN is counted at the area of the SDFH that replaces it, and the die height is rounded up to an even number of rows. The RTL is frozen, and with it the outline in the table below. The floorplan hook still derives the outline from the synthesized netlist, which gives exactly these figures for the frozen RTL, and the floorplan check fails on any other die or core.
 
-.. list-table:: Outline of the current RTL (run place-ru4-4)
+.. list-table:: Frozen outline (run place-ru4-4)
    :header-rows: 1
 
    * - figure

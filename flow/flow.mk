@@ -26,7 +26,7 @@ STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum flow/hooks/vt_recover.tcl
 STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl
 STAMP_INPUTS_route = $(FLOW_STAMPS)/groute.sum
-STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum
+STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum flow/hooks/final_report.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -77,7 +77,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/groute.done
 	touch $@
 
 $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/route.done
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 synth: $(FLOW_STAMPS)/synth.done

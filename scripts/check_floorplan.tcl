@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+
+# frozen at RTL freeze
+set frozen_die {243.810 162.540}
+set frozen_core {239.490 158.220}
+if {abs([um [$die dx]] - [lindex $frozen_die 0]) > 0.001 || abs([um [$die dy]] - [lindex $frozen_die 1]) > 0.001} {
+  fail [format "die %.3f x %.3f um, frozen at %s x %s um" [um [$die dx]] [um [$die dy]] {*}$frozen_die]
+}
+if {abs([um [$core dx]] - [lindex $frozen_core 0]) > 0.001 || abs([um [$core dy]] - [lindex $frozen_core 1]) > 0.001} {
+  fail [format "core %.3f x %.3f um, frozen at %s x %s um" [um [$core dx]] [um [$core dy]] {*}$frozen_core]
+}
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 if {abs($utilization - $target) > 3} {
   fail [format "utilization %.1f%%, target %s%%" $utilization $target]

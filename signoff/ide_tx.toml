@@ -1,4 +1,4 @@
-include = "signoff/ide_tx.limits.toml"
+include = ["signoff/ide_tx.limits.toml", "signoff/ide_tx.power.toml"]
 design = "design.json"
 
 [files]
@@ -13,6 +13,12 @@ sdc = ["flow/ide_tx_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/ide_tx_shift.sdc"]
+
+# sustained posted writes, between the first and the last TLP's end
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # rst_n is asserted synchronously to clk by the reset controller, at most
 # 300 ps after the edge, so that tl_ready can fall with it within its budget
