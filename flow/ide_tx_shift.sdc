@@ -35,7 +35,7 @@ source /opt/signoff/sdc.tcl
 
 # clk ports
 set outside [at_mean_arrival clk]
-set clk_inputs [get_ports {tl_valid tl_sop tl_eop tl_data[*] tl_stream[*] rst_n dl_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_inputs [get_ports {tl_valid tl_sop tl_eop tl_data[*] tl_stream[*] dl_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_outputs [get_ports {tl_ready dl_valid dl_sop dl_eop dl_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$outside -max 4000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
@@ -50,6 +50,10 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# The core reset is held inactive while the chains shift, because scan_mode
+# bypasses its synchronizer and a reset would clear the flops being shifted.
+set_case_analysis 1 [get_ports rst_n]
 
 # The ring reset is held inactive while the chains shift. With scan_mode
 # bypassing its synchronizer it would otherwise reach ring_out_frame

@@ -35,11 +35,6 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.5) > 0.01} {
   fail [format "die aspect %.3f, not 3:2" $aspect]
 }
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
 
 # frozen at RTL freeze
 set frozen_die {243.810 162.540}
@@ -50,8 +45,23 @@ if {abs([um [$die dx]] - [lindex $frozen_die 0]) > 0.001 || abs([um [$die dy]] -
 if {abs([um [$core dx]] - [lindex $frozen_core 0]) > 0.001 || abs([um [$core dy]] - [lindex $frozen_core 1]) > 0.001} {
   fail [format "core %.3f x %.3f um, frozen at %s x %s um" [um [$core dx]] [um [$core dy]] {*}$frozen_core]
 }
+set cell_area 0.0
+set routed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set routed 1
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - $target) > 3} {
+
+# The target holds for the placed design. Tree, hold buffers and fill come
+# later, so a filled database only reports its figure.
+if {$routed} {
+  puts [format "utilization %.1f%% without fill, not judged after fill" $utilization]
+} elseif {abs($utilization - $target) > 3} {
   fail [format "utilization %.1f%%, target %s%%" $utilization $target]
 }
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
@@ -269,11 +279,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       fail "[$net getName] is routed above $top_layer"
       break
     }

@@ -1,5 +1,7 @@
 include = ["signoff/ide_tx.limits.toml", "signoff/ide_tx.power.toml"]
 design = "design.json"
+# about 110,000 cells: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/ide_tx/base/1_2_yosys.v"
@@ -38,13 +40,6 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
-
-# test mode
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n", "u_core_reset.chain*", "u_ring_reset.chain*"]
-reason = "scan_mode bypasses both reset synchronizers, and the resets are static while the chains shift"
 
 # resets
 [[crossing]]
@@ -87,11 +82,9 @@ scheme = "qualified"
 from = ["u_ring_node/*"]
 reason = "command, key, IV and counter staging registers are held stable from the request toggle until the acknowledge"
 
-# Synthesis merges the crossing's result registers with the equal ones of
-# the key-slot manager, so the held result leaves from there.
 [[crossing]]
 scheme = "qualified"
-from = ["u_keyslot/cmd_result*"]
+from = ["u_ring_cdc.ring_result*"]
 reason = "result and result data are written with the acknowledge toggle and held until the next command"
 
 [[inserted]]
