@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ide_tx.toml
 JOBS ?= 8
 
-.PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check
+.PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check \
+  floorplan-check power signoff own-checks handoff
 
 all: bench
 
@@ -43,6 +44,47 @@ include model/murphi/murphi.mk
 include flow/flow.mk
 
 ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+# standard-cell idle power against the sustained workload, on the final
+# database unless ODB is given
+POWER_ODB = $(if $(filter command line environment,$(origin ODB)),$(ODB),$(FLOW_RESULTS)/6_final.odb)
+POWER_SPEF = $(or $(SPEF),$(FLOW_RESULTS)/6_final.spef)
+
+power:
+	bash scripts/power_check.sh $(POWER_ODB) $(POWER_SPEF)
+
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/ide_tx
+SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow.spef
+SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast.spef
+
+floorplan-check:
+	FLOW_DB=$(ODB) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# the whole sign-off run on the routed block, then the own checks on it
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) || status=1; \
+	exit $$status
+
+own-checks: xcheck check-vt scan-shift clock-check floorplan-check power
+
+# views for chip integration
+HANDOFF = build/handoff
+handoff: finish
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/ide_tx.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/ide_tx.v
+	cp flow/ide_tx_func.sdc flow/ide_tx_shift.sdc $(HANDOFF)/
+	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
+	for corner in slow fast; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "missing $$spef: run make signoff first"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/ide_tx_$$corner.spef; \
+	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	    HANDOFF_SPEF=$$spef openroad -exit -no_splash scripts/handoff_views.tcl || exit 1; \
+	done
 
 ci: check-model xcheck signoff-function ci-flow
 	@echo "ci: 4 passed, 0 failed"

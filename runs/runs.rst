@@ -210,3 +210,43 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_ru4.rst
+   * - route-ru4-2
+     - detailed route of groute-ru4-3
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - route_ru4.rst
+   * - signoff-1
+     - GDS (finish-ru4-1), whole sign-off run, SIGNOFF FAIL
+     - +30.8 (func)
+     -
+     - +9.2 (func), -35.4 (shift)
+     - 0
+     - 0
+     - 13,397
+     - 110,435
+     - signoff_first.rst
+   * - cts-tree-12
+     - clock tree and global route on the placement of place-ru4-4
+     - +13.0
+     - 0.0
+     - +13.9
+     -
+     - not run
+     - 13,285
+     - 109,582
+     - clock_tree_balance.rst
+   * - ir-grid-c
+     - the routed block of finish-ru4-1 regridded (M7 every 10.8 um, 2 um M8 and M9), signoff power and ir only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_first.rst

@@ -52,6 +52,10 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make bench` | all testbench runs, ending in a pass count |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
-| `make cts`, `make groute`, `make route`, `make finish` | the later stages (route and finish not yet run through) |
+| `make cts`, `make groute`, `make route`, `make finish` | the later stages, finish ending in the GDS |
+| `make signoff` | the flow to GDS, the whole `signoff run` and the own checks on the routed block |
+| `make handoff` | GDS, final netlist, SDC by mode, abstract LEF, Liberty and SPEF per corner, under build/handoff |
 | `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
 | `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
+| `make power` | standard-cell idle power against the sustained workload on the final database |
+| `make floorplan-check ODB=...` | the frozen outline, macro places, pin sides, routing layers and scan chains of a placed database |
