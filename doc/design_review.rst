@@ -68,13 +68,13 @@ First review
    * - R11
      - A stock tree with gates at the root reaches about 346 ps of insertion delay.
      - serious
-     - The tree is built to 320 ps with strong root gates and the trunk on M5 and M6.
-     - insertion and skew script on the routed database
+     - The tree is built to 320 ps with strong root gates and the trunk on M5 and M6. Each SRAM clock pin has a buffer of its own, and the branches and leaves are balanced after the tree.
+     - insertion and skew script on the routed database (finish-ru4-1, then the balanced tree)
    * - R12
      - Bumps taken as single points at a 50 um pitch give 4.0 to 4.2% of static drop.
      - serious
-     - Each bump feeds the M9 straps under its 16 um pad, at a pitch of at most 50 um per rail, as an integration requirement.
-     - static IR drop at sign-off
+     - Each bump feeds the M9 straps under its 16 um pad, at a pitch of at most 50 um per rail, as an integration requirement. The first routed grid still read 5.2% and 5.9%, so M7 straps stand every 10.8 um and the M8 and M9 straps are 2 um wide every 6 um.
+     - static IR drop at sign-off (signoff-1, ir-grid-c)
    * - R13
      - The east-west ring hops can cross the banks on M6 alone.
      - minor
