@@ -209,6 +209,38 @@ The sign-off mutant check reruns the bench on copies of the synthesized design t
 
 Three mutants are not visible at the ports. Mutants 1 and 16 hold a clock-gate enable high, which costs power only. Mutant 27 writes back the count of a discarded TLP. Such a TLP uses the active slot, which is invalid or exhausted, and that slot can be used again only after a load, which writes the count first.
 
+Checks on the netlist and layout
+--------------------------------
+
+The sign-off command judges the bench on the netlists, equivalence, timing and the layout. The project's own scripts cover what it does not measure. Each of them fails on a missing input or tool, and each has been seen to fail once on a bad input, as its run record shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - checks
+     - record
+   * - ``make xcheck``
+     - four-state simulation in Icarus: no control output unknown after reset
+     - reset_xcheck_and_vt.rst
+   * - ``make scan-shift ODB=...``
+     - a shift through each of the eight chains of the database's netlist
+     - scan_shift_check.rst
+   * - ``make check-vt ODB=...``
+     - SLVT share of the standard cells, at most 35%
+     - reset_xcheck_and_vt.rst
+   * - ``make clock-check ODB=...``
+     - clk insertion delay and skew to every sink, SRAM clock pins included, per corner and mode
+     - clock_tree_check.rst
+   * - ``make floorplan-check ODB=...``
+     - frozen outline, utilization of the placed design, macro places and orientations, pin sides, routing layers, scan chains
+     - floorplan_check_bad_pin.rst
+   * - ``make power``
+     - standard-cell idle power against the sustained workload, at most 15%
+     - power_check.rst
+
+``make signoff`` runs the last five on the final database after the sign-off command.
+
 Not covered
 -----------
 
