@@ -239,7 +239,7 @@ The sign-off command judges the bench on the netlists, equivalence, timing and t
      - standard-cell idle power against the sustained workload, at most 15%
      - power_check.rst
 
-``make signoff`` runs the last five on the final database after the sign-off command.
+``make signoff`` runs all six after the sign-off command, on the final database.
 
 Not covered
 -----------
