@@ -21,7 +21,41 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. The grid runs M1 a
      - 50 um or less, in both directions
      - M9 straps under the 16 um pad
 
-Signals use M1 to M7 only, so the SoC may route over the block on M8 and M9 between the power straps.
+The IR-drop figures of the runs take the VDD bumps at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um from the lower-left corner of the die, which puts a VSS bump no nearer than 54 um to the counter banks in the south-west corner. scripts/bump_sources.tcl writes these feed points from the M9 straps of a database.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width
+     - pitch of each rail
+   * - M1, M2
+     - east-west
+     - 0.018 um (row rails)
+     - 0.54 um
+   * - M5
+     - north-south
+     - 0.12 um
+     - 10.8 um
+   * - M6
+     - east-west
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - north-south
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - east-west
+     - 2.0 um
+     - 6.0 um
+   * - M9
+     - north-south
+     - 2.0 um
+     - 6.0 um
+
+Signals use M1 to M7 only. The M8 and M9 straps leave 1 um gaps, so the SoC should not route over the block on those layers.
 
 Clocks
 ------
