@@ -5,7 +5,7 @@ CONFIG := signoff/ide_tx.toml
 JOBS ?= 8
 
 .PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check \
-  floorplan-check power signoff own-checks handoff
+  floorplan-check power signoff own-checks handoff bump-sources
 
 all: bench
 
@@ -57,6 +57,10 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/ide_tx
 SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow.spef
 SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast.spef
+
+# signoff's feed points, one bump per rail every 50 um on the M9 straps
+bump-sources:
+	ODB=$(ODB) OUT=signoff/ide_tx.power.toml openroad -exit -no_splash scripts/bump_sources.tcl
 
 floorplan-check:
 	FLOW_DB=$(ODB) openroad -exit -no_splash scripts/check_floorplan.tcl
