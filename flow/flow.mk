@@ -27,7 +27,7 @@ STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_ct
 STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl
 STAMP_INPUTS_route = $(FLOW_STAMPS)/groute.sum
 STAMP_INPUTS_eco = $(FLOW_STAMPS)/route.sum flow/hooks/route_eco.tcl
-STAMP_INPUTS_finish = $(FLOW_STAMPS)/eco.sum flow/hooks/final_report.tcl
+STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum flow/hooks/final_report.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -43,7 +43,7 @@ $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum
 $(FLOW_STAMPS)/groute.sum: $(FLOW_STAMPS)/cts.sum
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/groute.sum
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum
-$(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/eco.sum
+$(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/route.sum
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
 	$(ORFS) clean_synth
@@ -78,15 +78,16 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/groute.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repairs on the routed block start again from the router's database and
-# write the one that the finish stage reads.
+# Repairs on the routed block, from the router's database to a database of
+# their own. The finish stage does not read it yet: its incremental detailed
+# route does not converge (runs/route_eco.rst).
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/route.done
-	set -o pipefail; ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
+	set -o pipefail; ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_eco.odb \
 	  ECO_THREADS=$(FLOW_CORES) FUNC_SDC=$(CURDIR)/flow/ide_tx_func.sdc \
 	  openroad -exit -no_splash flow/hooks/route_eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/route_eco.log
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/route.done
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
