@@ -250,3 +250,53 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - ir_first.rst
+   * - groute-ru4-5
+     - global route of the second pass (balanced tree, denser grid)
+     - +13.2
+     - 0.0
+     - +20.0
+     - 0
+     - not run
+     -
+     - 109,944
+     - second_pass.rst
+   * - route-ru4-3
+     - detailed route, ended by the kernel for memory at 20%
+     -
+     -
+     -
+     -
+     - 0 at 20%
+     -
+     -
+     - second_pass.rst
+   * - route-ru4-4
+     - detailed route of groute-ru4-5
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - second_pass.rst
+   * - eco-1
+     - repair stage on route-ru4-4, stopped in detailed route
+     -
+     -
+     -
+     -
+     - 1,563,645 at 40%
+     -
+     -
+     - route_eco.rst
+   * - signoff-2
+     - GDS (finish-ru4-2), sign-off run of the layout checks
+     - +34.1 (func)
+     -
+     - met (func), -28.5 (shift)
+     - 0
+     - 0
+     -
+     -
+     - second_pass.rst

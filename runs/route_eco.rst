@@ -1,0 +1,69 @@
+Repair stage on the routed block
+================================
+
+signoff-1 left four misses that belong to the routed block rather than to
+the flow's earlier stages: 15 scan ports without a buffer (the flow
+buffered the ports while the scan ports were under case analysis), the
+hold of the scan inputs into the chain heads in shift mode (the functional
+SDC leaves the scan ports free, so no stage saw a budget on them) and a few
+nets over the 320 ps slew limit at SS. ``flow/hooks/route_eco.tcl``
+repairs them on the router's database: it extracts the wires (RCX, read at
+both corners), removes the fill, inserts a BUFx2 at each port that meets
+logic directly, gives the scan inputs the shift mode's hold budget, runs
+``repair_design`` and ``repair_timing -hold`` (10 ps margin), legalizes,
+destroys the wires of every net whose cells were added, moved or resized
+and routes incrementally, then fills again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - port buffers
+     - slew buffers
+     - hold buffers
+     - cells touched
+     - detailed route
+   * - eco-trial-1
+     - route-ru4-2
+     - 16
+     - 20 (10 nets)
+     - 338 (20 ps margin)
+     - 917
+     - not reached (first version stopped after the repair)
+   * - eco-trial-2
+     - route-ru4-2
+     - 16
+     - 20 (10 nets)
+     - 10 (10 ps margin)
+     - 67
+     - stopped at 20% of the first iteration, 0 violations, 34 GB, to free memory for route-ru4-4
+   * - eco-1
+     - route-ru4-4
+     - 16
+     - 13 (7 nets)
+     - 11
+     - 59
+     - stopped at 40% of the first iteration, 1,563,645 violations, 43.6 GB
+
+The first trial read the extracted parasitics at one corner only, which
+gave 2,535 false hold misses and 338 buffers. With the SPEF read at both
+corners the hold misses were the scan inputs alone (9 endpoints). The steps
+after the router (fill, supply connection, extraction, reports) were run
+once on the unrouted repair and passed.
+
+In eco-1 the router's first iteration swept the whole block, as the full
+route does, and jumped from 0 to over 1.5 million violations between 20%
+and 30% of it while its memory rose from 34 to 43.6 GB::
+
+   Completing 20% with 0 violations.
+   elapsed time = 00:03:25, memory = 34366.02 (MB).
+   Completing 30% with 1563645 violations.
+   elapsed time = 00:05:32, memory = 43433.14 (MB).
+
+The cause is not found yet. The stage calls ``detailed_route`` without the
+flow's own arguments and guides, and the destroyed nets may leave routes
+that the router then treats as unrouted. The stage is therefore not on the
+path to GDS: ``make eco`` still runs it into ``5_eco.odb``, which nothing
+reads, and the four misses stay on the pending list with the figures of the
+routed block that finish-ru4-2 took to GDS.

@@ -4,29 +4,29 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 ![ide_tx after placement](runs/ide_tx_placed.png)
 
-The design is not signed off. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The flow runs to GDS, and the first whole sign-off run (signoff-1) met setup and hold in functional mode at every corner and passed DRC, LVS, equivalence, routing, gate-level simulation, power, clocks and crossings. It failed on static IR drop, on shift-mode timing and slew at the scan ports and one cipher net, and on two checks without a verdict (rtl, record). signoff/pending lists each miss with its figure and the change that answers it, and each figure below names its run, recorded in runs/.
+The design is not signed off. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The flow runs to GDS. On the second routed block (finish-ru4-2) the sign-off run signoff-2 met functional setup and hold at every corner and passed equivalence, LVS, routing, gate-level simulation, crossings, clocks, power and the timing constraints checks. It still misses static IR drop on VSS (3.26%), the hold of the scan inputs in shift mode and the slew of 12 S-box pins, and no port buffer stands at the scan ports. The repair stage written for the last three does not yet route. signoff/pending lists each miss with its figure, and each figure below names its run, recorded in runs/.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS with OCV, func | 1.0 GHz, no setup violation | +30.8 ps (TT +146.0, FF +164.9) | signoff-1 |
-| hold, func | no violation | +9.2 ps at FF, +35.4 ps at SS | signoff-1 |
-| shift mode | no violation | setup -3.6 ns (rst_n, SDC since corrected), hold -35.4 ps at the scan inputs, not met | signoff-1 |
+| clock at SS with OCV, func | 1.0 GHz, no setup violation | +34.1 ps | signoff-2 |
+| hold, func | no violation | met at SS, TT and FF | signoff-2 |
+| shift mode | no violation | setup met, hold -28.5 ps at the scan inputs, not met | signoff-2 |
 | throughput, tx_busy_pct | at least 99.5 | 100.00 (4-DW), 100.00 (3-DW) | bench workload, back3dw |
 | first ciphertext | at most 36 cycles | 31 | bench latency |
-| SLVT share | at most 35% of cells | 13.4% | finish-ru4-1 |
-| clk insertion delay | at most 350 ps (build target 320) | 329.4 ps at SS, 210.6 ps at FF | finish-ru4-1, own check with extracted parasitics |
-| clk skew | at most 80 ps (build target 60) | 84.4 ps at SS, not met; 53.2 ps at FF | finish-ru4-1, own check |
-| setup reserve of the round path at freeze | at least 55 ps | +36.9 ps, not met | signoff-1 |
-| standard-cell idle power | at most 15% of full load | 11.89% (6.23 mW of 52.39 mW) | power-final on finish-ru4-1 |
-| static IR drop | 3% per rail | 5.21% VDD, 5.93% VSS, not met; 2.23% and 3.26% with the denser grid now in the flow | signoff-1, ir-grid-c |
-| routing | no violation | 0 router violations, 0 DRC violations | route-ru4-2, signoff-1 |
+| SLVT share | at most 35% of cells | 14.0% | finish-ru4-2 |
+| clk insertion delay | at most 350 ps (build target 320) | 301.0 ps at SS, 195.3 ps at FF | finish-ru4-2, own check with extracted parasitics |
+| clk skew | at most 80 ps (build target 60) | 58.0 ps at SS, 37.9 ps at FF | finish-ru4-2, own check |
+| setup reserve of the round path at freeze | at least 55 ps | +42.1 ps, not met | signoff-2 |
+| standard-cell idle power | at most 15% of full load | 12.14% (6.48 mW of 53.38 mW) | own check on finish-ru4-2 |
+| static IR drop | 3% per rail | 2.23% VDD, 3.26% VSS, VSS not met | signoff-2 |
+| routing | no violation | 0 router violations | route-ru4-4, signoff-2 |
 | testbench coverage | 90% of lines and branches | 99.0% and 97.3% | signoff-1 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 15 of 20 | signoff-1 |
-| size | about 50,000 placed cells (first estimate) | 110,435 placed cells, 13,397 um2 | signoff-1 |
+| size | about 50,000 placed cells (first estimate) | 109,950 standard cells without fill and taps | finish-ru4-2 |
 
-The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. Every figure that rests on the fakeram views is an estimate, because those views are typical only. The tree, the grid and the repair stage on the routed block have changed since finish-ru4-1, and their first routed run is recorded in runs/.
+The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. Every figure that rests on the fakeram views is an estimate, because those views are typical only. signoff-2 left out the checks that rest on the RTL alone (design, bench, coverage, mutants, unchanged since signoff-1), the rtl check, which has not had enough memory beside other jobs, and the record; DRC of the second GDS had not ended when these figures were taken.
 
 ## Layout of the repository
 
