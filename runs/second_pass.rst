@@ -69,3 +69,20 @@ corner: the worst setup path at SS keeps +34.1 ps (``u_keyslot``), the
 round path +42.1 ps. The setup miss of shift mode is gone. The shift hold
 misses at the scan inputs remain (-28.5 ps at SS), since the repair stage
 that answers them is not on the path to GDS yet.
+
+signoff-2 ended in 25 minutes (6 jobs)::
+
+   SIGNOFF FAIL ide_tx (not signed off): 19 passed; failed: slack; open: ir,
+   electrical; not run: design, bench, coverage, mutants, rtl, frozen,
+   antenna, rebuilt, levels, goals, faults, record
+
+DRC of the second GDS passed with the denser grid. The slack check failed
+only on the pending row for the shift setup miss, under which nothing
+failed any more, and the row has been removed. Static IR drop read 2.23% on
+VDD and 3.26% on VSS (22.9 mV at the counter bank in the south-west
+corner). The electrical misses are those of the routed block before repair:
+12 S-box pins over 320 ps at SS (356 ps worst) and 15 scan ports without a
+buffer.
+
+The own idle power check gave 6.48 mW idle against 53.38 mW sustained,
+12.14% of full load (limit 15%).

@@ -26,7 +26,7 @@ The design is not signed off. The RTL is frozen (commit 13a6383, later commits c
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 15 of 20 | signoff-1 |
 | size | about 50,000 placed cells (first estimate) | 109,950 standard cells without fill and taps | finish-ru4-2 |
 
-The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. Every figure that rests on the fakeram views is an estimate, because those views are typical only. signoff-2 left out the checks that rest on the RTL alone (design, bench, coverage, mutants, unchanged since signoff-1), the rtl check, which has not had enough memory beside other jobs, and the record; DRC of the second GDS had not ended when these figures were taken.
+The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. Every figure that rests on the fakeram views is an estimate, because those views are typical only. signoff-2 left out the checks that rest on the RTL alone (design, bench, coverage, mutants, unchanged since signoff-1), the rtl check, which has not had enough memory beside other jobs, and the record; DRC of the second GDS passed.
 
 ## Layout of the repository
 
