@@ -55,8 +55,8 @@ power:
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/ide_tx
-SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow.spef
-SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast.spef
+SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 
 # signoff's feed points, one bump per rail every 50 um on the M9 straps
 bump-sources:
@@ -83,7 +83,7 @@ handoff: finish
 	cp flow/ide_tx_func.sdc flow/ide_tx_shift.sdc $(HANDOFF)/
 	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast; do \
-	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  spef=$$([ $$corner = slow ] && echo $(SPEF_SLOW) || echo $(SPEF_FAST)); \
 	  test -f $$spef || { echo "missing $$spef: run make signoff first"; exit 1; }; \
 	  cp $$spef $(HANDOFF)/ide_tx_$$corner.spef; \
 	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
