@@ -91,3 +91,19 @@ min = 99.5
 [[goal]]
 figure = "bench_first_ciphertext_cycles"
 max = 36
+
+# outline frozen with the RTL: die 243.810 x 162.540 um (3:2, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 39628
+max = 39629
+
+[[goal]]
+figure = "die_width_um"
+min = 243.80
+max = 243.82
+
+[[goal]]
+figure = "die_height_um"
+min = 162.53
+max = 162.55
