@@ -392,6 +392,7 @@ module ide_tx_tb;
   realtime last_eop_time = 0;
   bit latency_waiting = 1'b0;
   longint latency_cycles = -1;
+  bit idle_window = 1'b0;
 
   function automatic string substream_name(int s);
     return $sformatf("substream %0d (stream %0d class %0d)", s, s / 3, s % 3);
@@ -954,6 +955,7 @@ module ide_tx_tb;
             fail($sformatf("first ciphertext after %0d cycles, limit %0d", latency_cycles, argument));
         end
         OP_FIGURE_TIME: begin
+          idle_window = argument == 0;
           if (argument == 0)
             $display("FIGURE idle_start_ns %0.1f", $realtime);
           else

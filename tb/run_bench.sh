@@ -41,7 +41,9 @@ print(" ".join(files))')
 else
   rtl="rtl/ide_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ide_pkg.sv$') $(ls rtl/macros/*.sv)"
 fi
-tb="tb/ide_tx_tb.sv"
+# the gate check watches the clock-gate outputs inside ide_tx, so it is added to the rtl build only.
+# The sign-off bench and its netlist runs take tb/ide_tx_tb.sv alone and keep to the ports.
+tb="tb/ide_tx_tb.sv tb/gate_check.sv"
 
 # the committed cases must be what the model writes now
 rm -rf "$build/cases"
