@@ -92,3 +92,11 @@ handoff: finish
 
 ci: check-model xcheck signoff-function ci-flow
 	@echo "ci: 4 passed, 0 failed"
+
+# kit update taken by ECO on the frozen database
+ECO_KIT = build/eco/kit
+
+.PHONY: kit-update
+
+kit-update:
+	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
