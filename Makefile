@@ -95,8 +95,15 @@ ci: check-model xcheck signoff-function ci-flow
 
 # kit update taken by ECO on the frozen database
 ECO_KIT = build/eco/kit
+ECO_RESULTS = build/flow/results/asap7/ide_tx/eco
+ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+BANNED_ODB = $(if $(filter command line environment,$(origin ODB)),$(ODB),$(ECO_ODB))
+ECO_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: kit-update
+.PHONY: kit-update check-banned
 
 kit-update:
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
+
+check-banned: kit-update
+	ODB=$(BANNED_ODB) BANNED=$(ECO_KIT)/banned_cells.txt $(ECO_OPENROAD) scripts/check_banned.tcl
