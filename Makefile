@@ -97,13 +97,39 @@ ci: check-model xcheck signoff-function ci-flow
 ECO_KIT = build/eco/kit
 ECO_RESULTS = build/flow/results/asap7/ide_tx/eco
 ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 BANNED_ODB = $(if $(filter command line environment,$(origin ODB)),$(ODB),$(ECO_ODB))
 ECO_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: kit-update check-banned
+.PHONY: kit-update check-banned check-eco-changes check-eco-changes-faults eco-checks
 
 kit-update:
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 
 check-banned: kit-update
 	ODB=$(BANNED_ODB) BANNED=$(ECO_KIT)/banned_cells.txt $(ECO_OPENROAD) scripts/check_banned.tcl
+
+check-eco-changes: kit-update
+	FROZEN_ODB=$(FROZEN_ODB) ECO_ODB=$(ECO_ODB) BANNED=$(ECO_KIT)/banned_cells.txt \
+	  $(ECO_OPENROAD) scripts/check_eco_changes.tcl
+
+# The check passes on the frozen database against itself and on the banned
+# SLVT cells swapped in place, and must fail on a moved macro and on 6.7%
+# of the cells shifted by a site.
+check-eco-changes-faults: kit-update
+	set -e; for change in swap macro cells; do \
+	  FROZEN_ODB=$(FROZEN_ODB) CHANGE=$$change OUT_ODB=build/eco/test/$$change.odb BANNED=$(ECO_KIT)/banned_cells.txt \
+	    $(ECO_OPENROAD) eco/plant_change.tcl; \
+	done
+	set -e; for case in frozen:pass swap:pass macro:fail cells:fail; do \
+	  change=$${case%:*}; expected=$${case#*:}; \
+	  eco=$$([ $$change = frozen ] && echo $(FROZEN_ODB) || echo build/eco/test/$$change.odb); \
+	  if FROZEN_ODB=$(FROZEN_ODB) ECO_ODB=$$eco BANNED=$(ECO_KIT)/banned_cells.txt \
+	      $(ECO_OPENROAD) scripts/check_eco_changes.tcl > build/eco/test/$$change.log 2>&1; then got=pass; else got=fail; fi; \
+	  grep -E "^(PASS|FAIL)" build/eco/test/$$change.log; \
+	  [ $$got = $$expected ] || { echo "check-eco-changes: $$change gave $$got, expected $$expected"; exit 1; }; \
+	done
+	@echo "check-eco-changes-faults: 4 passed, 0 failed"
+
+eco-checks: check-banned check-eco-changes
+	$(MAKE) check-vt ODB=$(ECO_ODB)
