@@ -13,9 +13,9 @@ LAYER_NAMES = {f"M{index}": index for index in CAP_FACTORS}
 # Tie cells are read at their x1, so SLVT ties are banned like any other
 # SLVT x1 output stage and are swapped in place for the RVT tie. Tap, filler
 # and decap cells have no Liberty view and drive nothing, so they never
-# reach the list; their xN is a width in sites.
-DRIVE_READING = ("drive is the last xN of the name (p = decimal point); tie cells count at x1, "
-                 "so TIEHI and TIELO are banned in SLVT; TAPCELL, FILLER and DECAP have no Liberty "
+# reach the list. Their xN is a width in sites.
+DRIVE_READING = ("drive is the last xN of the name, p a decimal point. Tie cells count at x1, "
+                 "so TIEHI and TIELO are banned in SLVT. TAPCELL, FILLER and DECAP have no Liberty "
                  "view and are not banned")
 
 
@@ -69,7 +69,7 @@ def banned_cells(cells):
         kinds = []
         if vt == "SL" and drive < 2:
             kinds.append("slvt_below_x2")
-        if re.match(r"(NAND4|NOR4|AND4|OR4)x", base):
+        if re.match(rf"({'|'.join(WIDE_GATES)})x", base):
             kinds.append("four_input")
         if kinds:
             banned[name] = (vt, base, drive, kinds)
