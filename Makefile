@@ -5,7 +5,7 @@ CONFIG := signoff/ide_tx.toml
 JOBS ?= 8
 
 .PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check \
-  floorplan-check power signoff own-checks handoff bump-sources
+  floorplan-check power signoff own-checks handoff bump-sources picture
 
 all: bench
 
@@ -64,6 +64,13 @@ bump-sources:
 
 floorplan-check:
 	FLOW_DB=$(ODB) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# picture of the routed block for the README, from the DEF that the GDS is
+# streamed from
+PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+picture:
+	$(PYTHON) scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(FLOW_LEFS) --out runs/ide_tx_routed.png
 
 # the whole sign-off run on the routed block, then the own checks on it
 signoff: finish

@@ -2,7 +2,9 @@
 
 ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes TLPs from the transaction layer at one DW per 1.0 GHz cycle, maps each to one of 24 substreams, encrypts and authenticates it with AES-256-GCM under the substream's active key, and passes the IDE TLP with its prefix and 96-bit MAC to the data link layer. Keys, invocation counts and key switches are controlled over an 8-bit register ring at 125 MHz. The block is built flat on ASAP7 with OpenROAD-flow-scripts and nine SRAM macros: four round-key banks, two hold-off buffers, two counter banks and one hash-subkey bank.
 
-![ide_tx after placement](runs/ide_tx_placed.png)
+![ide_tx after routing](runs/ide_tx_routed.png)
+
+The routed block from the final database of finish-ru4-2, the second routed pass, drawn by `make picture`.
 
 The design is not signed off. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The flow runs to GDS. On the second routed block (finish-ru4-2) the sign-off run signoff-2 met functional setup and hold at every corner and passed equivalence, LVS, routing, gate-level simulation, crossings, clocks, power and the timing constraints checks. It still misses static IR drop on VSS (3.26%), the hold of the scan inputs in shift mode and the slew of 12 S-box pins, and no port buffer stands at the scan ports. The repair stage written for the last three does not yet route. signoff/pending lists each miss with its figure, and each figure below names its run, recorded in runs/.
 
