@@ -21,7 +21,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. The grid runs M1 a
      - 50 um or less, in both directions
      - M9 straps under the 16 um pad
 
-The IR-drop figures of the runs take the VDD bumps at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um from the lower-left corner of the die, which puts a VSS bump no nearer than 54 um to the counter banks in the south-west corner. scripts/bump_sources.tcl writes these feed points from the M9 straps of a database.
+The SoC bump map must place the VDD bumps at (12.5 + 50i, 12.5 + 50j) um and the VSS bumps at (37.5 + 50i, 37.5 + 50j) um from the lower-left corner of the die, to within 5 um. The counter banks in the south-west corner draw the most current for their area, and this places a VDD bump 2 um and a VSS bump 37 um from the first of them, and both rails within 27 um of the second bank and of the hash-subkey bank in the north-east. The IR-drop figures of the runs use exactly these places, 20 VDD and 15 VSS bumps over the block. scripts/bump_sources.tcl writes the feed points from the M9 straps of a database.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -37,7 +37,7 @@ The IR-drop figures of the runs take the VDD bumps at (25 + 50i, 25 + 50j) um an
    * - M5
      - north-south
      - 0.12 um
-     - 10.8 um
+     - 10.8 um, and 2.16 um over the counter banks and the hash-subkey bank
    * - M6
      - east-west
      - 0.288 um

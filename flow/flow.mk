@@ -19,7 +19,8 @@ FLOORPLAN_HOOKS = $(addprefix flow/hooks/,outline.tcl pins.tcl scan_swap.tcl mac
 # content stamps
 # A stage reruns when the hash of its inputs changes, never for a newer date.
 # Each stamp is rewritten only when its content differs.
-STAMP_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/stages/synth.mk flow/ide_tx_func.sdc
+STAMP_INPUTS_yosys = $(FLOW_RTL) flow/config.mk flow/stages/synth.mk
+STAMP_INPUTS_synth = $(FLOW_STAMPS)/yosys.sum flow/ide_tx_func.sdc
 STAMP_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sum flow/stages/floorplan.mk $(FLOORPLAN_HOOKS)
 STAMP_INPUTS_gplace = $(FLOW_STAMPS)/floorplan.sum flow/stages/place.mk flow/hooks/scan_stitch.tcl
 STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum flow/hooks/vt_recover.tcl
@@ -36,6 +37,7 @@ $(FLOW_STAMPS)/%.sum: FORCE
 
 .PHONY: FORCE synth floorplan gplace place cts groute route eco finish ci-flow layout-image
 
+$(FLOW_STAMPS)/synth.sum: $(FLOW_STAMPS)/yosys.sum
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum
 $(FLOW_STAMPS)/gplace.sum: $(FLOW_STAMPS)/floorplan.sum
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/gplace.sum
@@ -45,9 +47,15 @@ $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/groute.sum
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum
 $(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/route.sum
 
-$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
+# The SDC enters at 1_synth, so a change of it alone keeps the netlist.
+$(FLOW_STAMPS)/yosys.done: $(FLOW_STAMPS)/yosys.sum
 	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum $(FLOW_STAMPS)/yosys.done
+	cp flow/ide_tx_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 	touch $@
 
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum $(FLOW_STAMPS)/synth.done

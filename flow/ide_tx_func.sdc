@@ -84,3 +84,21 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# scan ports in the flow
+# With scan_en and scan_mode free, the flow also buffers the scan ports and
+# repairs the shift paths from and to them for hold. They get the shift
+# mode's hold budgets, and setup budgets of 40% of the functional period,
+# which is tighter than shift needs.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set_input_delay {*}$outside -max 400 $scan_inputs
+  set_input_delay {*}$outside -min 0 $scan_inputs
+  set_output_delay {*}$outside -max 400 $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
+  set_input_delay {*}$ring_outside -max 3200 [get_ports {scan_in[7]}]
+  set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+  set_output_delay {*}$ring_outside -max 3200 [get_ports {scan_out[7]}]
+  set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+}

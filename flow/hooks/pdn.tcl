@@ -29,6 +29,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
-# Fakeram supply pins run east-west on M4, reached from the M5 straps.
+# Fakeram supply pins run east-west on M4, reached from the M5 straps. The
+# counter banks and the hash-subkey bank draw the most current for their
+# size, and with one or two core straps across each they read twice the drop
+# of the cells beside them, so they get M5 straps of their own every 2.16 um.
+define_pdn_grid -name small_banks -voltage_domains CORE -macro -cells {fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid small_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid small_banks -layers {M4 M5}
+add_pdn_connect -grid small_banks -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -90,7 +90,14 @@ proc ::output_net {inst} {
   return $net
 }
 
+# scan_out gates tap scan_mode behind its port buffer
 set scan_mode [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode getITerms] {
+  set inst [$iterm getInst]
+  if {[llength [$scan_mode getITerms]] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    set scan_mode [[$inst findITerm Y] getNet]
+  }
+}
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 set core [$block getCoreArea]
 for {set k 0} {$k < 8} {incr k} {
@@ -145,6 +152,31 @@ for {set k 0} {$k < 8} {incr k} {
   puts "scan: chain $k has [llength $chain] flops"
 }
 
-# The port buffers of global placement and the scan_out gates have no
-# supply yet.
+# port buffers
+# Global placement buffered the ports before the chains existed, so the
+# scan ports and the scan_mode taps of the scan_out gates get theirs here.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$name in {clk ring_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set index [regsub -all {[^0-9]} $name {}]
+  set base [regsub -all {[^a-z_]} $name {}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+    -location [list $x $y] -buffer_name ${base}${index}_port_buffer -net_name ${base}${index}_port
+  puts "scan: buffer at $name"
+}
+
+# The port buffers and the scan_out gates have no supply yet.
 global_connect

@@ -12,4 +12,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 40 ps at global route, which extraction has turned
+# into about 60 ps at SS. That holds the 55 ps reserve of the round path and
+# the GHASH loop, whose worst cell was an INVx1 at 177 ps that the repair left
+# alone at +20 ps.
+export SETUP_SLACK_MARGIN = 40
