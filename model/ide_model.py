@@ -203,6 +203,8 @@ OP_POLL = 0x11
 OP_CMD_RETRY = 0x12
 OP_IMPLY = 0x13
 OP_ORDER = 0x14
+OP_TLP_SLOT = 0x15
+OP_SLOT_CHANGE = 0x16
 OP_CORE_RESET = 0x20
 OP_CORE_RESET_WAIT = 0x21
 OP_RING_RESET = 0x22
@@ -634,7 +636,7 @@ class Case:
         self.emit([(OP_CMD_RESET << 24) | kind, word, offset, (core_cycles << 16) | ring_cycles],
                   "command %x with reset kind %d at offset %d" % (word, kind, offset))
 
-    def switch_beside_tlp(self, number, slot, offset, stream, first, second):
+    def switch_beside_tlp(self, number, slot, offset, stream, first, second=None):
         # the first tlp is offered offset clk cycles after the switch command's last byte, so either slot may take it
         sub = self.substreams[number]
         if self.refusal(SWITCH, number, slot) != DONE:
@@ -652,7 +654,8 @@ class Case:
         for record in sub.records:
             if record[4] >= lo:
                 self.lines[record[0]] = self.tlp_line(record, self.candidates(sub, record[4]))
-        self.tlp(stream, *second)
+        if second is not None:
+            self.tlp(stream, *second)
 
     def imply(self, var_a, mask_a, value_a, var_b, mask_b, value_b):
         self.emit([(OP_IMPLY << 24) | (var_a << 4) | var_b, mask_a, value_a, mask_b, value_b],
@@ -660,6 +663,14 @@ class Case:
 
     def order(self, first, second):
         self.emit([OP_ORDER << 24, first, second], "tlp %d leaves ahead of tlp %d" % (first, second))
+
+    def tlp_slot(self, var, sequence):
+        self.emit([(OP_TLP_SLOT << 24) | var, sequence], "var%d = slot of tlp %d" % (var, sequence))
+
+    def slot_change(self, steps):
+        # steps are (tlp, old slot): the old slot up to one step, the other slot from the next step on
+        self.emit([(OP_SLOT_CHANGE << 24) | len(steps)] + [(sequence << 8) | old for sequence, old in steps],
+                  "one change of slot over tlps %s" % " ".join(str(sequence) for sequence, _ in steps))
 
     def clock(self, period_ps):
         self.emit([(OP_CLOCK << 24) | period_ps], "clk period %d ps" % period_ps if period_ps else "clk period from +period_ns")
@@ -1019,6 +1030,29 @@ def run_refresh():
             case.order(first, second)
     for number in parked_numbers:
         case.query(number)
+
+    # the lookup moves one cycle per step across the cycle in which the core takes the switch
+    case.case("a tlp lookup meets the switch of its substream, swept cycle by cycle")
+    number = 3 * 2 + 2
+    key = random_key(rng)
+    case.setup(number, key, 0x5A5A0010, 0x100)
+    case.tlp(2, *completion(rng, 2))
+    case.drain()
+    steps = []
+    for offset in range(4, 24):
+        old = case.substreams[number].active
+        case.load(number, 1 - old, key, 0x5A5A0010, 0x100 * (offset + 2))
+        steps.append((case.sequence, old))
+        case.switch_beside_tlp(number, 1 - old, offset, 2, completion(rng, 4))
+        case.drain()
+        case.query(number, 0xFFFFFFFC, 2)
+        case.tlp_slot(1, steps[-1][0])
+        case.imply(1, 1, old, 2, 3, 2 | old)
+        case.imply(1, 1, 1 - old, 2, 3, 1 - old)
+        case.tlp(2, *completion(rng, 3))
+        case.drain()
+    case.slot_change(steps)
+    case.query(number)
     case.end()
     return case
 
@@ -1145,6 +1179,25 @@ def run_regerr():
     case.apply(LOAD, other, 0)
     case.switch(other, 0)
     case.tlp(3, *completion(rng, 7))
+    case.drain()
+    case.query(other)
+
+    case.case("completed-command count through its wrap at 256")
+    filler = 0
+    while case.completed % 256 != 253:
+        if filler % 2:
+            case.command(QUERY, filler % SUBSTREAMS)
+        else:
+            case.command(0, filler % SUBSTREAMS, 0, BAD_COMMAND)
+        filler += 1
+    case.switch(other, 0, REFUSED_ACTIVE)
+    case.query(other)
+    case.read(REG_STATUS, comment="read status, 255 commands completed")
+    case.load(other, 1, random_key(rng), 0x55550000, 0x600)
+    case.read(REG_STATUS, comment="read status, the count has wrapped to 0")
+    case.command(LOAD, 25, 0, BAD_COMMAND)
+    case.switch(other, 1)
+    case.tlp(3, *completion(rng, 2))
     case.drain()
     case.query(other)
     case.end()

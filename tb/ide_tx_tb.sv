@@ -29,6 +29,8 @@ module ide_tx_tb;
   localparam logic [7:0] OP_CMD_RETRY = 8'h12;
   localparam logic [7:0] OP_IMPLY = 8'h13;
   localparam logic [7:0] OP_ORDER = 8'h14;
+  localparam logic [7:0] OP_TLP_SLOT = 8'h15;
+  localparam logic [7:0] OP_SLOT_CHANGE = 8'h16;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_CORE_RESET_WAIT = 8'h21;
   localparam logic [7:0] OP_RING_RESET = 8'h22;
@@ -187,6 +189,8 @@ module ide_tx_tb;
       OP_CMD_RETRY: return 3;
       OP_IMPLY: return 5;
       OP_ORDER: return 3;
+      OP_TLP_SLOT: return 2;
+      OP_SLOT_CHANGE: return 1 + int'(script[index][15:0]);
       OP_RING_RESET: return 2;
       OP_RING_RESET_FRAME: return 6;
       OP_CMD_RESET: return 4;
@@ -211,6 +215,7 @@ module ide_tx_tb;
   int tlp_epoch [MAX_TLPS];
   int outstanding [$];
   int leave_rank [MAX_TLPS];
+  int leave_slot [MAX_TLPS];
   int leave_count = 0;
 
   function automatic bit may_pass(int later, int earlier);
@@ -495,6 +500,7 @@ module ide_tx_tb;
     if (complete) begin
       tlps_checked++;
       leave_rank[sequence_number] = leave_count++;
+      leave_slot[sequence_number] = slot;
       check_order(sequence_number);
     end
   endtask
@@ -979,6 +985,33 @@ module ide_tx_tb;
           else if (leave_rank[second] < leave_rank[first])
             fail($sformatf("tlp %0d left ahead of tlp %0d, which needed no parking and may pass it", second, first));
         end
+        OP_TLP_SLOT: begin
+          int sequence_number = int'(script[pc + 1]);
+          if (leave_rank[sequence_number] < 0)
+            fail($sformatf("tlp %0d never left whole", sequence_number));
+          else
+            vars[argument[1:0]] = 32'(leave_slot[sequence_number]);
+        end
+        OP_SLOT_CHANGE: begin
+          string pattern = "";
+          int changes = 0;
+          bit kept = 1'b1;
+          for (int i = 0; i < int'(argument[15:0]); i++) begin
+            int sequence_number = int'(script[pc + 1 + i][31:8]);
+            bit old_slot = script[pc + 1 + i][0];
+            bit now_kept = leave_rank[sequence_number] >= 0 && leave_slot[sequence_number] == int'(old_slot);
+            pattern = {pattern, leave_rank[sequence_number] < 0 ? "-" : (now_kept ? "o" : "n")};
+            if (leave_rank[sequence_number] < 0 || (now_kept && !kept))
+              changes = 2;
+            else if (now_kept != kept)
+              changes++;
+            kept = now_kept;
+          end
+          $display("slots over the sweep: %s (o old slot, n new slot)", pattern);
+          if (changes != 1 || pattern[0] != "o")
+            fail($sformatf("slots over the sweep are %s, expected the old slot up to one step and the new slot after it",
+                           pattern));
+        end
         OP_CORE_RESET: begin
           core_reset(int'(argument[15:0]), int'(argument[17:16]), argument[18]);
           if (argument[19])
@@ -1006,8 +1039,10 @@ module ide_tx_tb;
     string path;
     for (int i = 0; i < 48; i++)
       next_count[i] = 0;
-    for (int i = 0; i < MAX_TLPS; i++)
+    for (int i = 0; i < MAX_TLPS; i++) begin
       leave_rank[i] = -1;
+      leave_slot[i] = -1;
+    end
     for (int i = 0; i < 24; i++) begin
       expected_head[i] = 0;
       expected_tail[i] = 0;
