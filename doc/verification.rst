@@ -35,6 +35,9 @@ The testbench instantiates ide_tx once as ``dut`` and reads tests/cases/NAME.hex
    * - watchdog
      - clk
      - stops the run at 1,000,000 clk cycles, or 40,000 cycles after a wait that does not complete
+   * - gate check (RTL only)
+     - clk
+     - counts the rising edges at the output of each root clock gate
 
 Expected TLPs are kept in one queue per substream, in the order in which their TLPs are offered. An IDE TLP on dl_* is taken from the queue of the substream that its prefix names, so the order within a substream is exact, and every beat (prefix, header, ciphertext and MAC) must equal the expected one. A TLP that the model expects to be discarded has no entry, so any output for it fails as an unexpected TLP. The script can also require one TLP to leave ahead of another, which is used where a TLP must pass parked TLPs of other substreams.
 
@@ -78,6 +81,8 @@ Checks
      - 0 throughout, since scan_mode is low
    * - figures
      - tx_busy_pct and tx_busy_3dw_pct at least 99.5, first_ciphertext_cycles at most 36
+   * - root clock gates (RTL only)
+     - one edge at every gate output in each cycle from the third cycle of rst_n to its release, and no edge in the idle window of ``idle``
 
 Reference model
 ---------------
@@ -87,6 +92,7 @@ model/ide_model.py holds the whole engine at transaction level: TLP decoding and
 Where the timing of the block decides an outcome, the script is built so that the outcome stays exact or is bounded:
 
 - A TLP that may take either slot around a switch written during traffic carries one expected TLP for every slot and count that the possible switch points give. The testbench picks the one whose slot matches the K bit and whose count is its own next count. The window covers the TLPs from three before the switch command was written up to the first TLP queued after STATUS showed it done. A slot whose count is uncertain after such a window is loaded again before it is switched to.
+- Where a switch is repeated with the first TLP offered one clk cycle later at each step, the script requires the old slot up to one step and the new slot from the next step on. A query after a TLP that kept the old slot must show the switch still pending.
 - Refusals for TLPs in flight are only expected while dl_ready is held low, so that the TLPs concerned cannot leave. A load under sustained traffic is repeated while it is refused with result 2.
 - Commands with more than one applicable refusal are not used, because the interface gives no precedence between them.
 - Around rst_n in a command's crossing, STATUS may hold result 0 or 5, and the completed count must grow by exactly one command. After ring_rst_n in a switch's crossing STATUS is clear, so a query shows whether the core took the switch, and a second switch must then give result 3 or 0 to match it.
@@ -121,10 +127,10 @@ Runs
      - count loaded at 2^64 - 3, so the third TLP and the ones after it are discarded and the slot becomes invalid, recovery with a new key, discard count saturating at 255
      - S4
    * - ``+test=refresh``
-     - one slot loaded twice with different keys, a switch with parked non-posted and completion TLPs and passing writes, two substreams switching at once with a TLP that must follow both queues, three refreshes under sustained posted writes, a posted write and a completion that must leave ahead of parked non-posted TLPs of two other substreams, one in each queue
+     - one slot loaded twice with different keys, a switch with parked non-posted and completion TLPs and passing writes, two substreams switching at once with a TLP that must follow both queues, three refreshes under sustained posted writes, a posted write and a completion that must leave ahead of parked non-posted TLPs of two other substreams, one in each queue, then 20 switches of stream 2 completions whose first TLP is offered 4 to 23 cycles after the CMD write, so that its lookup moves one cycle per step across the cycle in which the core takes the switch
      - R1, R2, R7, S2
    * - ``+test=regerr``
-     - every register, frames for other nodes, responses and reserved frames, bad commands, every refusal code, a load followed at once by a switch, key and IV writes while busy, staging kept after commands
+     - every register, frames for other nodes, responses and reserved frames, bad commands, every refusal code, a load followed at once by a switch, key and IV writes while busy, staging kept after commands, the completed-command count run through its wrap at 256 with a refused switch, a query, a load and a bad command around the wrap
      - R3, R4, S1
    * - ``+test=resets +seed=2``
      - rst_n alone in mid-traffic with a beat offered in its first cycle and a new TLP in the first cycle after it, rst_n with a TLP half received and the rest offered after it, TLPs on a substream without a key after rst_n beside one that flows, rst_n while idle and just after a completed load, register accesses during a long rst_n, ring_rst_n alone in mid-traffic, frames in the first cycle of ring_rst_n and after it
@@ -139,9 +145,11 @@ Runs
      - every substream in turn: a TLP under slot 1, a switch to slot 0 and one back to slot 1, each with two TLPs parked behind one held in flight by dl_ready low, and after every drain a load of the slot just left, which must give result 0. Then, after the traffic of all substreams, a switch to slot 1, a TLP and a load of slot 0 on every substream
      - S2
 
-Every run uses its resets at their minimum lengths at power-up, both together. Only ``crossing`` starts from random state. Gate-level runs repeat all runs from further random starts.
+The sign-off command takes at most twelve runs, so a new case joins the run nearest its subject. Every run uses its resets at their minimum lengths at power-up, both together. Only ``crossing`` starts from random state. Gate-level runs repeat all runs from further random starts.
 
 The refusal with result 2 is how ``counts`` reads the in-flight and parked counts of every substream and slot. A count that does not return to zero refuses the load or the switch, or holds the parked TLPs of its substream until the drain times out.
+
+In the sweep at the end of ``refresh`` the lookup of step 10 (offset 13) falls in the cycle in which the core takes the switch, and that step keeps the old slot. Steps 1 to 9 look up earlier and steps 11 to 20 later, the first of them two cycles after the switch is taken, because no lookup starts in the cycle in which a command executes. This was read once from a probe of the RTL outside the bench, as the run record Clock-gate checks in the bench gives under Switch sweep checks. At the ports only the single change of slot is checked.
 
 The last case of ``crossing`` runs clk at 3.25 ns. At 1.0 GHz the core takes a command three to four clk cycles after the request toggles, which always falls in the first ring_clk cycle after the write. At 3.25 ns it falls 9.75 to 13 ns after the toggle, in the second ring_clk cycle, so the staged command must hold for longer than one ring_clk cycle. The period is chosen so that no clk edge meets a ring_clk edge.
 
@@ -180,7 +188,7 @@ The bench builds with Verilator 5 from the repository root, with the ASAP7 seque
        -Mdir build/bench/obj -o ide_tx_tb
    build/bench/obj/ide_tx_tb +test=workload +period_ns=1.0
 
-tb/run_bench.sh checks the model, builds the bench, runs every run and ends with a line of the form ``N passed, M failed``. Add ``+verbose`` to a run to list every IDE TLP with its substream, slot and count, and every assertion of rst_n.
+tb/run_bench.sh checks the model, builds the bench, runs every run and ends with a line of the form ``N passed, M failed``. It adds tb/gate_check.sv to the build, which is bound into ``ide_tx_tb`` and reads the six gate outputs inside ``dut``. The sign-off bench must keep to the ports and its gate-level runs use flat netlists, so the sign-off command builds tb/ide_tx_tb.sv alone and the gate check is left out of every sign-off run. Add ``+verbose`` to a run to list every IDE TLP with its substream, slot and count, and every assertion of rst_n.
 
 Mutation check
 --------------
@@ -207,7 +215,7 @@ The sign-off mutant check reruns the bench on copies of the synthesized design t
      - bit 0 of the staged command op inverted in every ring_clk cycle after the write
      - ``crossing``, the load at 3.25 ns gives result 6
 
-Three mutants are not visible at the ports. Mutants 1 and 16 hold a clock-gate enable high, which costs power only. Mutant 27 writes back the count of a discarded TLP. Such a TLP uses the active slot, which is invalid or exhausted, and that slot can be used again only after a load, which writes the count first.
+Three mutants are not visible at the ports. Mutants 1 and 16 hold a clock-gate enable high (GHASH and payload FIFO), which costs power only. The gate check of tb/run_bench.sh catches both in ``idle``, but the sign-off mutant check, whose bench keeps to the ports, still lists them as survivors. Mutant 27 writes back the count of a discarded TLP. Such a TLP uses the active slot, which is invalid or exhausted, and that slot can be used again only after a load, which writes the count first.
 
 Checks on the netlist and layout
 --------------------------------
@@ -244,8 +252,8 @@ The sign-off command judges the bench on the netlists, equivalence, timing and t
 Not covered
 -----------
 
-- The order in which a TLP lookup and a switch accepted in the same cycle are applied is not forced. The sustained refreshes meet it only by chance.
-- The completed-command count is not run through its wrap at 256.
+- Which step of the switch sweep in ``refresh`` meets the switch is not visible at the ports, so a rule that moved the switch by one cycle would pass the bench.
+- The clock gates are checked in RTL simulation only, and closed only in the idle window of ``idle``.
 - The hold-off queue limit is reached only with 512-byte writes behind one switch. A queue that fills with many short TLPs is not tested.
 - The CMD register is write-only, and its read value is not checked.
 - Scan shift is not exercised. scan_en and scan_mode stay low.
