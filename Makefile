@@ -97,7 +97,10 @@ handoff: finish
 	    HANDOFF_SPEF=$$spef openroad -exit -no_splash scripts/handoff_views.tcl || exit 1; \
 	done
 
-ci: check-model xcheck signoff-function ci-flow
+# The four parts share nothing, so they run side by side. The mutants of
+# signoff-function take the longest, and the flow runs beside them.
+ci:
+	$(MAKE) -j4 --output-sync=target check-model xcheck signoff-function ci-flow
 	@echo "ci: 4 passed, 0 failed"
 
 # kit update taken by ECO on the frozen database

@@ -27,7 +27,7 @@ STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum flow/hooks/vt_recover.tcl
 STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl
 STAMP_INPUTS_route = $(FLOW_STAMPS)/groute.sum
-STAMP_INPUTS_eco = $(FLOW_STAMPS)/route.sum flow/hooks/route_eco.tcl
+STAMP_INPUTS_eco = $(FLOW_STAMPS)/route.sum flow/hooks/route_eco.tcl flow/eco_route.tcl
 STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum flow/hooks/final_report.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE

@@ -1,6 +1,5 @@
-# Repairs on the routed block: buffers at the scan ports, hold of the scan
-# inputs, slew. Reads ECO_IN and writes ECO_OUT, so that a rerun starts
-# again from the router's database.
+# Repairs on the routed block: port buffers, slew, hold. Reads ECO_IN and
+# writes ECO_OUT, so that a rerun starts again from the router's database.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
 
@@ -25,14 +24,11 @@ set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
 
 # constraints
-# Scan ports are left free as in the flow, and the scan inputs get the shift
-# mode's hold budget, which the functional SDC does not carry.
+# The flow's SDC, with scan_en and scan_mode free and the scan ports budgeted.
 set ::env(FLOW_SCAN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
 
 # parasitics of the routed wires
 # The kit has one set of extraction rules, read at both corners.
@@ -46,70 +42,56 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # placement before the repair
-set before [dict create]
+set eco_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set eco_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# port buffers
-# Scan ports were under case analysis when the flow buffered the ports.
+# port buffers where a port still meets logic
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
   set net [$bterm getNet]
-  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+  if {$name in {clk ring_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
     continue
   }
+  set stem [regsub -all {[^a-z0-9_]} $name {}]
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}_eco_buffer]
+  set inner [odb::dbNet_create $block ${stem}_eco_inner]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] -buffer_name port_buffer
-  puts "eco: buffer at [$bterm getName]"
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 540, ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer at $name"
 }
+global_connect
 
 # slew, then hold
 repair_design
 repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
 
-# rewire what moved
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco: $changed instances new, moved or resized"
-global_route -end_incremental
-detailed_route -save_guide_updates
-
-# fill
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
+source [file join [file dirname [info script]] .. eco_route.tcl]
 write_db $::env(ECO_OUT)
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -155,6 +155,9 @@ for {set k 0} {$k < 8} {incr k} {
 # port buffers
 # Global placement buffered the ports before the chains existed, so the
 # scan ports and the scan_mode taps of the scan_out gates get theirs here.
+# They are made in the database, because STA does not find the chain nets
+# by name before the next stage reads the design again.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -162,19 +165,30 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
     continue
   }
-  if {[llength $iterms] == 0} {
-    continue
+  set stem [regsub -all {[^a-z0-9_]} $name {}]
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}_port_buffer]
+  set inner [odb::dbNet_create $block ${stem}_port_inner]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
   }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set index [regsub -all {[^0-9]} $name {}]
-  set base [regsub -all {[^a-z_]} $name {}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
-    -location [list $x $y] -buffer_name ${base}${index}_port_buffer -net_name ${base}${index}_port
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 540, ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "scan: buffer at $name"
 }
 

@@ -1,0 +1,73 @@
+# Second half of an ECO round on a routed database, sourced after the edits.
+# Expects eco_before (instance name -> master and location before the edits),
+# started with global_route -start_incremental and fill removed.
+
+# legalize the edits alone
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $eco_before $name]} {
+    continue
+  }
+  if {[dict get $eco_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# rewire the nets of every new, resized or moved cell
+set changed 0
+set rewired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rewired [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $rewired] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+puts "eco: $changed instances new, moved or resized, [dict size $rewired] nets rewired, $routed nets keep their wires"
+global_route -end_incremental
+
+# the flow's own detailed route
+if {$changed > 0} {
+  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  puts "eco: [detailed_route_num_drvs] violations after detailed route"
+} else {
+  puts "eco: nothing changed, no detailed route"
+}
+
+# fill
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
