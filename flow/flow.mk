@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = $(addprefix flow/hooks/,outline.tcl pins.tcl scan_swap.tcl mac
 # content stamps
 # A stage reruns when the hash of its inputs changes, never for a newer date.
 # Each stamp is rewritten only when its content differs.
-STAMP_INPUTS_yosys = $(FLOW_RTL) flow/config.mk flow/stages/synth.mk
+STAMP_INPUTS_yosys = $(FLOW_RTL) flow/config.mk flow/stages/synth.mk flow/fsm_keep.ys
 STAMP_INPUTS_synth = $(FLOW_STAMPS)/yosys.sum flow/ide_tx_func.sdc
 STAMP_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sum flow/stages/floorplan.mk $(FLOORPLAN_HOOKS)
 STAMP_INPUTS_gplace = $(FLOW_STAMPS)/floorplan.sum flow/stages/place.mk flow/hooks/scan_stitch.tcl
@@ -50,7 +50,9 @@ $(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/route.sum
 # The SDC enters at 1_synth, so a change of it alone keeps the netlist.
 $(FLOW_STAMPS)/yosys.done: $(FLOW_STAMPS)/yosys.sum
 	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys
+	$(ORFS) do-yosys-canonicalize
+	cd $(FLOW_RESULTS) && yosys -q -s $(CURDIR)/flow/fsm_keep.ys
+	$(ORFS) do-yosys
 	touch $@
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum $(FLOW_STAMPS)/yosys.done
