@@ -101,4 +101,10 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
   set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
   set_output_delay {*}$ring_outside -max 3200 [get_ports {scan_out[7]}]
   set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+
+  # With scan_mode free, ring_rst_n also reaches ring_out_frame through the
+  # reset bypass, under the 1 ns bound of the asynchronous input. Each mode
+  # of sign-off holds that path off by case analysis (scan_mode low in func,
+  # ring_rst_n high in shift), so the flow does not time it.
+  set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_frame]
 }
