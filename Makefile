@@ -143,3 +143,19 @@ check-eco-changes-faults: kit-update
 
 eco-checks: check-banned check-eco-changes
 	$(MAKE) check-vt ODB=$(ECO_ODB)
+
+# The kit-update ECO on the frozen database, written as FLOW_VARIANT eco and
+# finished by the flow with the updated rules. ECO_SKIP_ROUTE=1 stops before
+# the detailed route with an unrouted trial database.
+.PHONY: eco-kit
+
+eco-kit: kit-update
+	mkdir -p build/eco/reports
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/kit_eco.log
+	if [ "$(ECO_SKIP_ROUTE)" != 1 ]; then \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
+	    LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC_updated.tcl \
+	    PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl do-6_report do-gds; \
+	fi
