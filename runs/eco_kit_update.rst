@@ -241,3 +241,237 @@ corner check takes the updated rules as maximum RC at SS and minimum RC at
 FF, is known only from a run. ``setRC_updated.tcl`` was compared with the
 platform's file but not sourced, since ``set_layer_rc`` needs a linked
 design.
+
+ECO round
+---------
+
+``eco/kit_eco.tcl`` takes the update on a routed database in one OpenROAD
+session, and ``make eco-kit`` runs it on the signed-off database. It reads
+both corners' Liberty, the database (``ECO_IN``), the updated
+``setRC_updated.tcl`` and the functional SDC with scan free and the clocks
+propagated, and sets the banned cells and the flow's own list as
+``dont_use``. The routed wires are extracted with the updated rules and the
+SPEF is read at both corners. The banned instances are then replaced, the
+block is repaired, and ``flow/eco_route.tcl`` legalizes, rewires and fills.
+The result is written as ``6_1_fill.odb`` and ``6_1_fill.sdc`` (a copy of
+the frozen SDC) of FLOW_VARIANT ``eco``, which the flow's ``do-6_report``
+and ``do-gds`` finish with the updated rules (``RCX_RULES`` and
+``LAYER_PARASITICS_FILE``). With ``ECO_SKIP_ROUTE=1`` the script legalizes
+the edits itself, writes ``build/eco/trial/kit_eco_unrouted.odb`` and
+reports timing with the changed nets estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``ECO_IN``
+     - ``build/flow/results/asap7/ide_tx/base/6_final.odb``
+   * - ``ECO_OUT``
+     - ``build/flow/results/asap7/ide_tx/eco/6_1_fill.odb``, or the trial
+       database with ``ECO_SKIP_ROUTE=1``
+   * - ``ECO_REPORTS``
+     - ``build/eco/reports``, or ``build/eco/trial``
+   * - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
+     - 30 ps, 10 ps
+   * - ``ECO_THREADS``
+     - 4
+
+Each timing state is reported twice, as the flow reads the SDC (scan free)
+and with scan held off as in the functional mode of sign-off. The round
+path (endpoints ``u_ring/g_unit*u_round/state*/D``) and the GHASH loop
+(``u_ghash/*/D``) are reported apart.
+
+Cost of the update
+~~~~~~~~~~~~~~~~~~
+
+On the second routed pass (``build/pass2/6_final.odb``, the same database
+as the signed-off one), extracted with the updated rules, the worst paths
+read (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - setup
+     - hold
+     - round path
+     - GHASH
+   * - flow
+     - slow
+     - +3.8
+     - -28.8
+     - +17.1
+     - +126.9
+   * - flow
+     - fast
+     - +162.2
+     - -18.5
+     - +455.4
+     - +424.7
+   * - functional
+     - slow
+     - +3.8
+     - +38.0
+     - +17.1
+     - +126.9
+   * - functional
+     - fast
+     - +162.2
+     - +5.7
+     - +455.4
+     - +424.7
+
+With the kit's rules the same database had +34.1 ps on its worst path
+(``u_keyslot/cmd_done``) and +42.1 ps on the round path, so the update
+costs 30.3 ps and 25.0 ps at SS. The worst round path starts at a
+``state`` register whose INVx1 drives ten S-box inputs at a slew of 334 ps::
+
+   10   21.36  333.74  211.18  580.54 ^ u_ring/g_unit[3].g_middle.u_round/_1313_/Y (INVx1_ASAP7_75t_R)
+
+63 pins exceed the slew limit of 320 ps at SS (325 ps worst, in
+``u_cipher``), none the capacitance limit. The hold misses of the flow view
+are the scan inputs into the chain heads, known from the repair stage on
+the routed block.
+
+Replacements
+~~~~~~~~~~~~
+
+Slack is read once, before any edit. A banned SLVT cell below x2 is swapped
+in place for its twin of the same footprint: RVT where its setup slack is
+at least 150 ps, else LVT. No SLVT x2 cell has the footprint of its x1. A
+four-input gate is rebuilt as a three-input gate and a two-input gate of
+the same kind (AND4 as AND3 and AND2, OR4 as OR3 and OR2), and the input
+of least slack drives the two-input gate. The new cells keep the old Vt
+(LVT for SLVT), take SLVT x2 below 50 ps of slack, and are named
+``eco_banned_<n>``. They are placed side by side at the old location and
+legalized with every unchanged cell locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - replacement
+     - instances
+   * - SLVT below x2 to the RVT twin
+     - 4,291
+   * - SLVT below x2 to the LVT twin
+     - 1,721
+   * - AND4 as AND3 and AND2
+     - 1,111
+   * - OR4 as OR3 and OR2
+     - 810
+   * - NAND4, NOR4
+     - 0
+
+The 1,921 rebuilt gates give 3,842 new cells.
+
+Repair
+~~~~~~
+
+The repair runs with the banned cells and the flow's list excluded. The
+setup margin is 30 ps, which wins back what the update took from the worst
+path (30.3 ps) for the detailed route, whose new wires replace the ones
+extracted here. The hold margin is the 10 ps of the repair stage on the
+routed block. Nets of touched cells are estimated from Steiner trees, the
+others keep the extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``repair_design``
+     - 28 slew violations, 48 buffers, 8 cells resized
+   * - ``repair_timing -setup``
+     - 232 endpoints below the margin, 40 cells resized (20 up, 20 Vt),
+       1 buffer, 3 pin swaps
+   * - ``repair_timing -hold``
+     - 11 endpoints, 14 hold buffers
+   * - legalization
+     - 9,933 cells free to move, largest move 11.8 um, HPWL +0.1%
+
+A trial with a 20 ps margin (before the SDC left the reset bypass to
+``ring_out_frame`` untimed) ended at +19.0 ps with 25 cells resized.
+
+Trial on the second routed pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ECO_SKIP_ROUTE=1 ECO_IN=build/pass2/6_final.odb`` took 6 min 26 s on four
+threads, with a peak of 4.2 GB. The three checks on
+``kit_eco_unrouted.odb`` passed::
+
+   banned                              0 of 116945
+   PASS no banned instances
+
+   change         banned       rest
+   added            3842         63
+   removed          1921          0
+   resized          6012         27
+   moved               0          0
+   touched         11775         90   of 109950 standard cells
+   share          10.71%      0.08%
+   PASS no macro or pin moved, 0.08% touched beyond the banned replacements, limit 6.0%
+
+   PASS SLVT share 8.1%, limit 35.0%
+
+The 63 added cells are the repair's buffers. The SLVT share fell from
+14.0% to 8.1% (LVT 43.7%, RVT 48.2%). Timing after the repair, with the
+10,520 nets of new, moved and resized cells estimated and the rest as
+extracted (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - round path after
+   * - flow
+     - slow
+     - +3.8
+     - +31.4
+     - -28.8
+     - +12.8
+     - +31.7
+   * - flow
+     - fast
+     - +162.2
+     - +162.2
+     - -18.5
+     - +10.1
+     - +459.4
+   * - functional
+     - slow
+     - +3.8
+     - +30.9
+     - +38.0
+     - +38.0
+     - +31.9
+   * - functional
+     - fast
+     - +162.2
+     - +162.2
+     - +5.7
+     - +10.2
+     - +442.7
+
+No pin is over the slew or capacitance limit after the repair, and the
+GHASH loop keeps +156.8 ps at SS.
+
+Not checked in the ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route was not run, so the figures after the repair are
+estimates on an unrouted database, and ``make eco-kit`` has not run the
+routing half, the flow's finish steps or the final extraction. The
+routing half rewires the nets of every changed cell, the 6,012 Vt twins in
+place included, and its detailed route did not converge in the repair
+stage on the routed block. Estimates from global routes were tried first
+and stopped the repair (RSZ-0074) on the net of a swapped cell. The
+Steiner estimates use the platform's average wire RC, which the update
+leaves unchanged, so the changed nets are estimated without the added
+capacitance. Shift mode and sign-off were not run on the ECO database.
