@@ -330,8 +330,9 @@ costs 30.3 ps and 25.0 ps at SS. The worst round path starts at a
 
    10   21.36  333.74  211.18  580.54 ^ u_ring/g_unit[3].g_middle.u_round/_1313_/Y (INVx1_ASAP7_75t_R)
 
-63 pins exceed the slew limit of 320 ps at SS (325 ps worst, in
-``u_cipher``), none the capacitance limit. The hold misses of the flow view
+63 pins exceed the slew limit of 320 ps at SS, none the capacitance
+limit. The worst is an S-box input of the round path at 376 ps
+(``u_ring/g_unit[1].g_middle.u_round/g_sbox[10].u_sbox``). The hold misses of the flow view
 are the scan inputs into the chain heads, known from the repair stage on
 the routed block.
 
