@@ -102,6 +102,8 @@ proc report_state {stage} {
       report_checks -path_delay max -scenes $scene -group_path_count 5 -format end >> $file
       report_checks -path_delay min -scenes $scene -group_path_count 5 -format end >> $file
     }
+    report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $file
+    report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} >> $file
     report_checks -path_delay max -scenes slow -to $round -fields {slew capacitance fanout} >> $file
     report_checks -path_delay max -scenes slow -to $ghash -fields {slew capacitance fanout} >> $file
     report_checks -path_delay min -scenes fast -to $round >> $file

@@ -398,8 +398,11 @@ A trial with a 20 ps margin (before the SDC left the reset bypass to
 Trial on the second routed pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ECO_SKIP_ROUTE=1 ECO_IN=build/pass2/6_final.odb`` took 6 min 26 s on four
-threads, with a peak of 4.2 GB. The three checks on
+``ECO_SKIP_ROUTE=1 ECO_IN=build/pass2/6_final.odb`` took 5 to 6.5 minutes on
+four threads, with a peak of 4.2 GB, of which the extraction and the report
+before any change take about 4 minutes. ``make eco-kit ECO_SKIP_ROUTE=1
+FROZEN_ODB=build/pass2/6_final.odb`` gave the same counts and slack, so the
+target's trial path has been run too. The three checks on
 ``kit_eco_unrouted.odb`` passed::
 
    banned                              0 of 116945
