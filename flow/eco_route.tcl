@@ -22,7 +22,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # rewire the nets of every new, resized or moved cell
+# A swap of Vt in place keeps the layout of every pin, so its nets keep
+# their wires.
 set changed 0
+set flavours 0
 set rewired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -31,6 +34,15 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  if {[dict exists $eco_before $name]} {
+    lassign [dict get $eco_before $name] master x y
+    set old_base [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+    set new_base [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $now 0] {}]
+    if {$old_base eq $new_base && [lrange $now 1 2] eq [list $x $y]} {
+      incr flavours
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -50,11 +62,23 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-puts "eco: $changed instances new, moved or resized, [dict size $rewired] nets rewired, $routed nets keep their wires"
+puts "eco: $changed instances new, moved or resized ($flavours of them Vt swaps in place), [dict size $rewired] nets rewired, $routed nets keep their wires"
 global_route -end_incremental
 
+# The incremental global route leaves a guide on every net, and the detailed
+# router routes every net that has one, over the wires it keeps. Only the
+# rewired nets keep their guides.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![dict exists $rewired [$net getName]]} {
+    $net clearGuides
+    incr unguided
+  }
+}
+puts "eco: guides taken off $unguided routed nets"
+
 # the flow's own detailed route
-if {$changed > 0} {
+if {[dict size $rewired] > 0} {
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
   puts "eco: [detailed_route_num_drvs] violations after detailed route"
 } else {
