@@ -199,6 +199,8 @@ Timing margins
 
 The round path and the GHASH loop are single-cycle loops, so no pipeline stage can be added to them after RTL freeze. The late kit update adds wire capacitance (10 to 15 ps on these paths) and replaces banned four-input and small SLVT cells (20 to 40 ps more). Both paths must therefore keep at least 55 ps of setup slack at SS at RTL freeze.
 
+The flow repairs setup to 40 ps of slack after the clock tree and at global route, where the estimated wires make every path 20 ps or more slower than extraction does, so the reserve holds at sign-off. repair_design keeps 25% of the slew and capacitance limits in hand, because global route reads the long nets of the round units with up to 28% less capacitance than extraction.
+
 Floorplan
 ---------
 

@@ -67,3 +67,51 @@ that the router then treats as unrouted. The stage is therefore not on the
 path to GDS: ``make eco`` still runs it into ``5_eco.odb``, which nothing
 reads, and the four misses stay on the pending list with the figures of the
 routed block that finish-ru4-2 took to GDS.
+
+Cause and fix
+-------------
+
+The router's log of eco-1 shows the same track assignment as a full route
+(502,340 vertical wires against 502,187 in route-ru4-4) from 1,063,860
+guides: ``global_route -end_incremental`` leaves a guide on every net, and
+``detailed_route`` routes every net that has a guide, over the wires that
+the stage kept. The new wires then met the old ones everywhere.
+
+``flow/eco_route.tcl`` now holds the routing half of a round: the cells that
+did not change are locked around ``detailed_placement``, the wires of the
+nets of new, resized or moved cells are destroyed (a Vt swap in place keeps
+its wires), the incremental global route ends, the guides are taken off
+every net that keeps its wires, and ``detailed_route`` runs with the flow's
+own arguments (``-droute_end_iter 64``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - cells changed
+     - nets rewired
+     - guides
+     - track-assignment wires
+     - detailed route
+   * - eco-2
+     - route-ru4-4
+     - 40
+     - 67
+     - 1,063,849 (all nets)
+     - 502,334
+     - 0 violations at 20%, stopped at 40.6 GB by the memory guard
+   * - eco-3
+     - route-ru4-4
+     - 40
+     - 67
+     - 541
+     - 267
+     - 0 violations at 10% and 20%, stopped at 33.3 GB by the memory guard
+
+In eco-3 the wiring work fell to that of the 67 nets, but the first
+iteration still sweeps the whole die, with the memory of a full route
+(19.0 GB at 10%, 33.3 GB at 20%, 3 min 28 s in). Both trials ran beside the
+third pass's global route and were stopped by a guard that ends the trial
+when less than 4 GB of memory is left, so the round has not yet run to its
+end. It must run alone, like the full detailed route.
