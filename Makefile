@@ -87,12 +87,15 @@ handoff: finish
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/ide_tx.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/ide_tx.v
-	cp flow/ide_tx_func.sdc flow/ide_tx_shift.sdc $(HANDOFF)/
 	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast; do \
 	  spef=$$([ $$corner = slow ] && echo $(SPEF_SLOW) || echo $(SPEF_FAST)); \
 	  test -f $$spef || { echo "missing $$spef: run make signoff first"; exit 1; }; \
 	  cp $$spef $(HANDOFF)/ide_tx_$$corner.spef; \
+	  for mode in func shift; do \
+	    ODB=$(FINAL_ODB) SPEF=$$spef CORNER=$$([ $$corner = slow ] && echo SS || echo FF) SDC_IN=flow/ide_tx_$$mode.sdc \
+	      SDC_OUT=$(HANDOFF)/ide_tx_$${mode}_$$corner.sdc openroad -exit -no_splash scripts/standalone_sdc.tcl || exit 1; \
+	  done; \
 	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
 	    HANDOFF_SPEF=$$spef openroad -exit -no_splash scripts/handoff_views.tcl || exit 1; \
 	done
