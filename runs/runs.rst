@@ -300,3 +300,83 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - second_pass.rst
+   * - rtl-1
+     - rtl check of sign-off alone on finish-ru4-2 (32 min, 31.0 GB)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_check.rst
+   * - ir-grid-d
+     - power and ir of sign-off on route-ru4-4 with the small-bank straps and the new bump map
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_pass.rst
+   * - eco-2
+     - repair stage on route-ru4-4, guides on every net, stopped by the memory guard
+     -
+     -
+     -
+     -
+     - 0 at 20%
+     -
+     -
+     - route_eco.rst
+   * - eco-3
+     - repair stage on route-ru4-4, guides on the 67 rewired nets only, stopped by the memory guard
+     -
+     -
+     -
+     -
+     - 0 at 20%
+     -
+     -
+     - route_eco.rst
+   * - synth-ru4-3
+     - synthesis with the RTL's state encodings
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_pass.rst
+   * - place-ru4-6
+     - placement and repair, ideal clocks
+     - +0.9
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_pass.rst
+   * - cts-ru4-6
+     - clock tree and repair with a 40 ps setup margin
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_pass.rst
+   * - groute-ru4-6
+     - global route
+     - +43.7 (func), round path +72.4
+     - 0.00
+     - +20.0
+     - 0
+     -
+     -
+     - 110,096
+     - third_pass.rst
