@@ -67,17 +67,17 @@ foreach bterm [$block getBTerms] {
   set stem [regsub -all {[^a-z0-9_]} $name {}]
   set buffer [odb::dbInst_create $block $buffer_master ${stem}_eco_buffer]
   set inner [odb::dbNet_create $block ${stem}_eco_inner]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax] - 540, ([$box yMin] + [$box yMax]) / 2))}]
