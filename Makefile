@@ -5,7 +5,7 @@ CONFIG := signoff/ide_tx.toml
 JOBS ?= 8
 
 .PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check \
-  floorplan-check power signoff own-checks handoff bump-sources picture
+  floorplan-check power signoff own-checks handoff bump-sources picture reserve-check
 
 all: bench
 
@@ -79,7 +79,11 @@ signoff: finish
 	$(MAKE) -k own-checks ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) || status=1; \
 	exit $$status
 
-own-checks: xcheck check-vt scan-shift clock-check floorplan-check power
+own-checks: xcheck check-vt scan-shift clock-check reserve-check floorplan-check power
+
+# setup reserve of the round path and the GHASH loop at SS, with extracted parasitics
+reserve-check:
+	ODB=$(ODB) SPEF=$(CLOCK_SPEF_SLOW) openroad -exit -no_splash scripts/round_path_reserve.tcl
 
 # views for chip integration
 HANDOFF = build/handoff

@@ -92,3 +92,28 @@ Scan
 ----
 
 There are eight chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) are clocked by clk and chain 7 by ring_clk. The chains are built from SDFH flops, whose only output is inverted, so every chain inverts an odd or even number of times as given in the hand-off view. scan_mode bypasses the reset synchronizers and enables scan_out. In functional mode scan_en and scan_mode must be tied low.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block under build/handoff. The SDC files stand alone: each port budget is written as a plain delay at the port, which includes the block's mean clock arrival at that corner, so they source nothing and need no clock-tree data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ide_tx.gds
+   * - final netlist
+     - ide_tx.v
+   * - abstract
+     - ide_tx.lef
+   * - timing models, one per corner
+     - ide_tx_slow.lib, ide_tx_fast.lib
+   * - parasitics, one per corner
+     - ide_tx_slow.spef, ide_tx_fast.spef
+   * - constraints, one per mode and corner
+     - ide_tx_func_slow.sdc, ide_tx_func_fast.sdc, ide_tx_shift_slow.sdc, ide_tx_shift_fast.sdc
+
+The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 301 ps of the block's own tree, ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.

@@ -96,3 +96,102 @@ of one INVx1 (77 ps and 46 ps against 177 ps)::
    113.08  401.76 ^ u_ring/g_unit[3].g_middle.u_round/state[8]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
     76.87  478.63 v u_ring/g_unit[3].g_middle.u_round/_1308_/Y (INVx2_ASAP7_75t_R)
     45.56  524.19 v load_slew1317/Y (BUFx6f_ASAP7_75t_L)
+   * - route-ru4-5
+     - detailed route, fill, final report and GDS
+     - 1 h 17 min, 37.1 GB peak
+     - 0 violations (39,809 after the first iteration, 7,025 after the second)
+   * - finish-ru4-3
+     - final report again, after the port-name fix below
+     - 5 min
+     - 110,102 standard cells without fill and taps
+
+Port names
+----------
+
+The first whole sign-off run on route-ru4-5 failed ``structure`` with eight
+combinational loops through the scan_out port buffers and eight nets with
+fighting drivers. The buffers had moved each scan_out port to a net of its
+own, and the chain's net kept the port's name, which the written netlist
+joined to the port. The final report now renames such nets before it writes
+the database and the netlist (``flow/hooks/final_report.tcl``), which left
+the layout unchanged and needed only the finish stage again.
+
+Sign-off
+--------
+
+The whole run signoff-3 (``-j 2 --record``) passed 13 checks (lock, size,
+structure, design, grid, LVS, equiv, placement, crossings, parasitics,
+electrical, slack, corners) and was then ended by the kernel for memory
+after 39 minutes. The checker held 28 GB for the rtl compare while the
+mutants' survivor proofs held 15 and 7 GB. An earlier start of it had
+already lost the rtl check's Yosys for memory beside the own power check and
+a CI flow run. The remaining checks were run in parts, each with its own
+output folder and nothing large beside it::
+
+   PASS  slack        42 of 42 items passed, 1378 s
+   PASS  electrical   13 of 13 items passed, 1376 s
+   PASS  rtl          7 of 7 items passed, 1439 s
+        note: not a full proof: 446 of 25880 compare points rest on 20000 random cycles
+   PASS  gatesim      24 of 24 items passed, 812 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2 (finish-ru4-2)
+     - third pass (finish-ru4-3)
+     - run
+   * - setup, func at SS
+     - +34.1 ps
+     - +46.4 ps
+     - signoff-3
+   * - round path at SS (own check)
+     - +42.1 ps
+     - +73.3 ps
+     - own check
+   * - GHASH loop at SS (own check)
+     - 
+     - +192.9 ps
+     - own check
+   * - hold at FF, func and shift
+     - met
+     - +4.2 ps
+     - signoff-3
+   * - shift hold at the scan inputs
+     - -28.5 ps
+     - met
+     - signoff-3
+   * - pins over the slew limit
+     - 12 (356 ps)
+     - 0
+     - signoff-3
+   * - ports without a buffer
+     - 15
+     - 0
+     - signoff-3
+   * - rtl
+     - no verdict, then 734 registers not proved (rtl-1)
+     - passed
+     - rtl-3
+   * - clk insertion and skew at SS
+     - 301.0 ps, 58.0 ps
+     - 298.7 ps, 72.6 ps
+     - own check
+   * - SLVT share
+     - 14.0%
+     - 13.8%
+     - own check
+
+The skew at SS rose from 58.0 to 72.6 ps, within the 80 ps limit but over
+the 60 ps build target, so the margin kept for the kit update shrank from 22
+to 7 ps. The counter banks, which the tree clocks late for their input path,
+now set the insertion (298.7 ps) against the earliest register (226.1 ps).
+
+Own checks on finish-ru4-3: reset x-check 11 passed, SLVT share 13.8%, scan
+shift through all eight chains (8,250 flops), floorplan check 0 failures,
+clock check 16 passed, round-path reserve 2 passed (and seen failing at a
+reserve of 100 ps). The idle-power check did not run through: its gate-level
+idle run stalls on ring commands (``STATUS busy after 100 reads``) in its
+own Verilator simulation with the kit's RVT cell models, while sign-off's
+gatesim passes all 24 runs on the same netlist. The fault is not found yet,
+and the check stays on the pending list.
