@@ -116,4 +116,4 @@ Hand-off views
    * - constraints, one per mode and corner
      - ide_tx_func_slow.sdc, ide_tx_func_fast.sdc, ide_tx_shift_slow.sdc, ide_tx_shift_fast.sdc
 
-The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 301 ps of the block's own tree, ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.
+The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 299 ps of the block's own tree at SS (195 ps at FF), ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.

@@ -51,5 +51,31 @@ Fix
 The flow now sets ``fsm_encoding`` to ``none`` on every wire of the
 canonical RTLIL before synthesis (``flow/fsm_keep.ys``), so that every state
 register keeps the encoding written in the RTL. This changes the netlist, so
-the third pass starts again from synthesis. The check is run again on its
-final netlist.
+the third pass started again from synthesis (synth-ru4-3). Its final netlist
+(finish-ru4-3) passed, run alone as rtl-3::
+
+   PASS  rtl          7 of 7 items passed, 1439 s
+        note: compared only with scan_en = 0, scan_mode = 0
+        note: not a full proof: 446 of 25880 compare points rest on 20000 random cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - wall time
+     - verdict
+   * - rtl-1
+     - finish-ru4-2, recoded state machines
+     - 32 min 19 s
+     - 734 registers and 16 macro inputs not proved
+   * - rtl-3
+     - finish-ru4-3, RTL encodings
+     - 24 min
+     - passed, 446 points (the GHASH carry and partial sums among them) by random cycles
+
+The state machines now use the RTL's binary codes, which made the keyslot
+command decode slower before repair (-442 ps after placement, repaired to
++0.9 ps in place-ru4-6), with no cost left at sign-off. In signoff-3 the
+same check, beside the mutants' survivor proofs, was lost with the whole run
+when the kernel ended the checker (28 GB) for memory.

@@ -380,3 +380,43 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      - 110,096
      - third_pass.rst
+   * - route-ru4-5
+     - detailed route of groute-ru4-6 (1 h 17 min, 37.1 GB)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 110,102
+     - third_pass.rst
+   * - signoff-3
+     - whole run on finish-ru4-3, ended by the kernel for memory after 13 checks
+     - +46.4 (func)
+     -
+     - +4.2 (FF)
+     - 0
+     -
+     -
+     -
+     - third_pass.rst
+   * - rtl-3
+     - rtl check alone on finish-ru4-3 (24 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_check.rst
+   * - gatesim-3
+     - gatesim alone on finish-ru4-3
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_pass.rst
