@@ -420,3 +420,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - third_pass.rst
+   * - rest-3
+     - the remaining checks on finish-ru4-3 (goals without die figures)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - third_pass.rst

@@ -133,6 +133,25 @@ output folder and nothing large beside it::
    PASS  rtl          7 of 7 items passed, 1439 s
         note: not a full proof: 446 of 25880 compare points rest on 20000 random cycles
    PASS  gatesim      24 of 24 items passed, 812 s
+   PASS  coverage     3 of 3 items passed, 1238 s
+   PASS  routing      5 of 5 items passed, 1423 s
+   PASS  bench        16 of 16 items passed, 1440 s
+   PASS  power        4 of 4 items passed, 1441 s
+   PASS  macros       15 of 15 items passed, 1460 s
+   PASS  clocks       16 of 16 items passed, 1598 s
+   PASS  ir           2 of 2 items passed, 1651 s
+        drop/VDD 1.9436 % (at most 3), 13.6 mV at clkbuf_4_9__f_clk_ring (134.622, 31.59)
+        drop/VSS 2.3644 % (at most 3), 16.6 mV at u_ring/g_unit[0].g_inject.u_round/round_key[82]$_DFF_P_ (58.023, 26.46)
+   PASS  drc          3 of 3 items passed, 2283 s
+   ERROR goals        2 of 5 items passed, 0 s
+        error die_area_um2: this run measured no figure die_area_um2
+
+rest-3 also passed sdc, constrained, exceptions and faults, with line and
+branch coverage of 98.98% and 97.32% and 92.76 mW on the workload at TT. Its
+goals check found no die figures, because the layout checks that measure
+them (placement, grid) were in signoff-3, where they passed; the outline is
+the frozen one (floorplan check, 0 failures). The mutants were not drawn on
+the extended bench outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +200,14 @@ output folder and nothing large beside it::
      - 14.0%
      - 13.8%
      - own check
+   * - static IR drop, VDD and VSS
+     - 2.23%, 3.26%
+     - 1.94%, 2.36%
+     - rest-3
+   * - coverage, lines and branches
+     - 99.0%, 97.3% (signoff-1)
+     - 98.98%, 97.32%
+     - rest-3
 
 The skew at SS rose from 58.0 to 72.6 ps, within the 80 ps limit but over
 the 60 ps build target, so the margin kept for the kit update shrank from 22
