@@ -8,7 +8,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(FLOW_VERILOG),VERILOG_FILES='$(abspath $(FLOW_VERILOG))')
