@@ -72,11 +72,16 @@ PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
 picture:
 	$(PYTHON) scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(FLOW_LEFS) --out runs/ide_tx_routed.png
 
-# the whole sign-off run on the routed block, then the own checks on it
-signoff: finish
+# The whole sign-off run and the own checks, on the frozen block and then on
+# its kit-update ECO. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+ECO_SIGNOFF_OUT = build/signoff/ide_tx_eco
+
+signoff: finish eco-kit
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) || status=1; \
+	$(SIGNOFF) run signoff/ide_tx_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: xcheck check-vt scan-shift clock-check reserve-check floorplan-check power
@@ -152,17 +157,37 @@ eco-checks: check-banned check-eco-changes
 	$(MAKE) check-vt ODB=$(ECO_ODB)
 
 # The kit-update ECO on the frozen database, written as FLOW_VARIANT eco and
-# finished by the flow with the updated rules. ECO_SKIP_ROUTE=1 stops before
-# the detailed route with an unrouted trial database.
-.PHONY: eco-kit
+# finished by the flow with the updated rules. It is redone when the frozen
+# block or a script of the ECO changes.
+.PHONY: eco-kit eco-kit-trial eco-own-checks
 
-eco-kit: kit-update
+STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl flow/eco_route.tcl \
+  flow/hooks/final_report.tcl
+$(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
+
+eco-kit: $(FLOW_STAMPS)/ecokit.done
+
+$(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
+	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 	mkdir -p build/eco/reports
-	set -o pipefail; ECO_IN=$(FROZEN_ODB) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/kit_eco.log
-	if [ "$(ECO_SKIP_ROUTE)" != 1 ]; then \
-	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
-	    LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC_updated.tcl \
-	    PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl do-6_report do-gds; \
-	fi
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
+	  LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC_updated.tcl \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl do-6_report do-gds
+	touch $@
+
+# edits and repair only, with an unrouted database under build/eco/trial
+eco-kit-trial: kit-update
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_SKIP_ROUTE=1 ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/trial/kit_eco.log
+
+# own checks on the ECO database, with its parasitics from the updated rules
+ECO_SPEF_SLOW = $(ECO_SIGNOFF_OUT)/parasitics/SS.spef
+ECO_SPEF_FAST = $(ECO_SIGNOFF_OUT)/parasitics/FF.spef
+
+eco-own-checks: check-banned check-eco-changes
+	$(MAKE) -k check-vt scan-shift clock-check reserve-check floorplan-check power ODB=$(ECO_ODB) \
+	  SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  POWER_BUILD=build/power-eco

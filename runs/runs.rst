@@ -400,6 +400,16 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - third_pass.rst
+   * - signoff-4
+     - whole run on finish-ru4-3 with --record (55 min), 29 passed, record failed on its stale pending row
+     - +46.4 (func)
+     -
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 13,409
+     -
+     - third_pass.rst
    * - rtl-3
      - rtl check alone on finish-ru4-3 (24 min)
      -

@@ -222,3 +222,34 @@ idle run stalls on ring commands (``STATUS busy after 100 reads``) in its
 own Verilator simulation with the kit's RVT cell models, while sign-off's
 gatesim passes all 24 runs on the same netlist. The fault is not found yet,
 and the check stays on the pending list.
+
+Whole run
+---------
+
+signoff-4 is one whole run on finish-ru4-3 (``signoff run
+signoff/ide_tx.toml -j 4 --record``), with nothing else large beside it for
+its first 40 minutes. A swap file of 56 GB on this machine absorbed the
+overlap of the rtl compare (23 GB) with the mutants' survivor proofs (12 and
+10 GB), which had ended signoff-3. It took 55 minutes 33 seconds with a
+peak of 30.7 GB in one process. Every check that judges the block passed::
+
+   PASS  slack        42 of 42 items passed, 1404 s
+   PASS  rtl          7 of 7 items passed, 2778 s
+   PASS  gatesim      24 of 24 items passed, 2587 s
+   PASS  mutants      2 of 2 items passed, 3221 s
+   PASS  drc          3 of 3 items passed, 2939 s
+   PASS  goals        8 of 8 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+        fail pending/*: nothing fails under the pending row ide_tx:record: remove the row
+        note: 20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ide_tx (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+The only failure is the pending row that the run itself made stale, so the
+row is gone and ``runs/signoff.csv`` (written by ``--record``) is
+committed. A whole run that ends in SIGNOFF PASS must still be made against
+it. The mutants were drawn on the extended bench here for the first time
+outside CI: 28 of 30 caught with one proved equivalent (survivors 1 and 27),
+and 15 of 20 in control logic. The rtl check proved 7,935 of 8,381
+registers' next states, and 64 random runs of 20,000 cycles found no
+difference in the rest. Slack and IR agree with signoff-3 and rest-3 to the
+last digit.

@@ -3,12 +3,16 @@ design = "design.json"
 # about 110,000 cells: every tool gets three times its time-out
 patience = 3
 
+# -D database=base times the frozen block on the updated kit
+[vars]
+database = "eco"
+
 # The ECO changes cells, not function, so equivalence and the RTL compare
 # run against the frozen synthesized netlist as for the signed-off block.
 [files]
 synth = "build/flow/results/asap7/ide_tx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ide_tx/eco/6_final.odb"
-gds = "build/flow/results/asap7/ide_tx/eco/6_final.gds"
+odb = "build/flow/results/asap7/ide_tx/$database/6_final.odb"
+gds = "build/flow/results/asap7/ide_tx/$database/6_final.gds"
 
 # corners
 # The kit update raises wire capacitance by 10% on M1 to M3 and by 6% on M4
