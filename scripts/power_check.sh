@@ -16,7 +16,7 @@ fail() {
 }
 
 # tools and inputs
-for tool in openroad verilator sha256sum timeout; do
+for tool in openroad yosys verilator make sha256sum timeout; do
   command -v "$tool" >/dev/null || fail "missing tool $tool"
 done
 [ -f "$odb" ] || fail "missing database $odb"
@@ -26,16 +26,37 @@ else
   [ -f "$spef" ] || fail "missing parasitics $spef"
 fi
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-models=""
-for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
-  file=$platform/verilog/stdcell/asap7sc7p5t_$group.v
-  [ -f "$file" ] || fail "missing ASAP7 cell model $file"
-  models="$models $file"
+libraries=""
+for name in AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
+    SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz; do
+  file=$platform/lib/NLDM/asap7sc7p5t_$name
+  [ -f "$file" ] || fail "missing ASAP7 Liberty $file"
+  libraries="$libraries $file"
 done
+[ -f scripts/power_icg.v ] || fail "missing clock gate model scripts/power_icg.v"
 macros=$(ls rtl/macros/*.sv 2>/dev/null)
 [ -n "$macros" ] || fail "missing macro models rtl/macros/*.sv"
 mkdir -p "$build"
 rm -f "$build"/*.vcd "$build/netlist.v" "$build/sim_netlist.v" "$build/summary.txt"
+
+# cell models
+# Verilator turns the UDP flops of the kit's Verilog models into blocking
+# updates, so a flop can take the new value of another flop on the same clock
+# edge. The models are therefore made from the Liberty functions, with every
+# flop a nonblocking posedge process. Yosys leaves out the clock gates, which
+# scripts/power_icg.v adds.
+mkdir -p "$build/cells"
+rm -f "$build/cells/liberty.v" "$build/cells/cells.v"
+timeout 600 yosys -q -l "$build/cells/yosys.log" \
+  -p "read_liberty -ignore_miss_func $libraries; opt_merge; opt_clean; write_verilog -noattr $build/cells/liberty.v" \
+  >/dev/null 2>&1 || fail "cell models from Liberty, see $build/cells/yosys.log"
+[ -s "$build/cells/liberty.v" ] || fail "no cell models written, see $build/cells/yosys.log"
+
+# Power is annotated on the cell pins only, so the nets inside a cell are left
+# out of the VCD.
+sed 's#^  \(wire\|reg\) \(_[0-9]*_\);$#  /*verilator tracing_off*/ \1 \2; /*verilator tracing_on*/#' \
+  "$build/cells/liberty.v" >"$build/cells/cells.v"
+models="$build/cells/cells.v scripts/power_icg.v"
 
 # netlist without the cells that have only supply pins
 cat >"$build/netlist.tcl" <<'EOF'
@@ -60,8 +81,8 @@ POWER_ODB=$odb POWER_NETLIST=$build/netlist.v timeout 600 openroad -exit -no_spl
   >"$build/netlist.log" 2>&1 || fail "netlist from $odb, see $build/netlist.log"
 [ -s "$build/netlist.v" ] || fail "no netlist written, see $build/netlist.log"
 
-# The kit has Verilog models for RVT only. LVT and SLVT cells have the same
-# function, so the simulation copy of the netlist names the RVT cell instead.
+# Only the RVT cells are modelled. LVT and SLVT cells have the same function,
+# so the simulation copy of the netlist names the RVT cell instead.
 sed 's/_ASAP7_75t_\(L\|SL\) /_ASAP7_75t_R /' "$build/netlist.v" >"$build/sim_netlist.v"
 
 # testbench top that dumps the window
@@ -98,14 +119,22 @@ tracing_on -scope "power_top.tb.dut*"
 EOF
 
 # simulator, rebuilt only when its sources change
-jobs=${POWER_JOBS:-3}
+# The resets are low from time 0, which Verilator does not count as an edge, so
+# the asynchronous flops would stay unreset. --x-initial-edge gives them the
+# edge that an event-driven simulator sees. Verilator is run without its DFG
+# optimisation and exits before the C++ is compiled, which keeps each step of
+# the build within 3 GB.
+jobs=${POWER_JOBS:-2}
 sum=$(cat "$build/sim_netlist.v" "$build/power_top.sv" "$build/trace.vlt" tb/ide_tx_tb.sv $macros $models | sha256sum)
 if [ ! -x "$build/obj/power_sim" ] || [ "$sum" != "$(cat "$build/obj/sources.sum" 2>/dev/null)" ]; then
   rm -rf "$build/obj"
-  verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+  verilator --main --exe --timing --trace --trace-underscore --x-initial-edge -fno-dfg -Wno-fatal -Wno-lint -Wno-style \
     --top-module power_top "$build/trace.vlt" "$build/sim_netlist.v" $models $macros tb/ide_tx_tb.sv \
     "$build/power_top.sv" -Mdir "$build/obj" -o power_sim -j "$jobs" \
     >"$build/verilator.log" 2>&1 || fail "verilator build, see $build/verilator.log"
+  make -C "$build/obj" -f Vpower_top.mk -j "$jobs" >>"$build/verilator.log" 2>&1 \
+    || fail "simulator compile, see $build/verilator.log"
+  [ -x "$build/obj/power_sim" ] || fail "no simulator built, see $build/verilator.log"
   echo "$sum" >"$build/obj/sources.sum"
 fi
 
