@@ -90,22 +90,29 @@ own-checks: xcheck check-vt scan-shift clock-check reserve-check floorplan-check
 reserve-check:
 	ODB=$(ODB) SPEF=$(CLOCK_SPEF_SLOW) openroad -exit -no_splash scripts/round_path_reserve.tcl
 
-# views for chip integration
+# views for chip integration, from the kit-update ECO unless HANDOFF_DB=base
+# names the frozen block; SPEF comes from that database's sign-off run
 HANDOFF = build/handoff
-handoff: finish
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/ide_tx.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/ide_tx.v
+HANDOFF_DB ?= eco
+HANDOFF_ODB = build/flow/results/asap7/ide_tx/$(HANDOFF_DB)/6_final.odb
+HANDOFF_SIGNOFF = $(if $(filter eco,$(HANDOFF_DB)),$(ECO_SIGNOFF_OUT),$(SIGNOFF_OUT))
+
+handoff: $(if $(filter eco,$(HANDOFF_DB)),eco-kit,finish)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/eco
+	cp $(dir $(HANDOFF_ODB))6_final.gds $(HANDOFF)/ide_tx.gds
+	cp $(dir $(HANDOFF_ODB))6_final.v $(HANDOFF)/ide_tx.v
+	cp eco/kit_update.py eco/kit_eco.tcl flow/eco_route.tcl $(HANDOFF)/eco/
 	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast; do \
-	  spef=$$([ $$corner = slow ] && echo $(SPEF_SLOW) || echo $(SPEF_FAST)); \
+	  spef=$(HANDOFF_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
 	  test -f $$spef || { echo "missing $$spef: run make signoff first"; exit 1; }; \
 	  cp $$spef $(HANDOFF)/ide_tx_$$corner.spef; \
 	  for mode in func shift; do \
-	    ODB=$(FINAL_ODB) SPEF=$$spef CORNER=$$([ $$corner = slow ] && echo SS || echo FF) SDC_IN=flow/ide_tx_$$mode.sdc \
+	    ODB=$(HANDOFF_ODB) SPEF=$$spef CORNER=$$([ $$corner = slow ] && echo SS || echo FF) SDC_IN=flow/ide_tx_$$mode.sdc \
 	      SDC_OUT=$(HANDOFF)/ide_tx_$${mode}_$$corner.sdc openroad -exit -no_splash scripts/standalone_sdc.tcl || exit 1; \
 	  done; \
-	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
 	    HANDOFF_SPEF=$$spef openroad -exit -no_splash scripts/handoff_views.tcl || exit 1; \
 	done
 
@@ -170,7 +177,7 @@ eco-kit: $(FLOW_STAMPS)/ecokit.done
 $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 	mkdir -p build/eco/reports
-	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) ECO_ROUTE=all FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/kit_eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \

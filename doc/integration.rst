@@ -96,7 +96,7 @@ There are eight chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) are clocke
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block under build/handoff. The SDC files stand alone: each port budget is written as a plain delay at the port, which includes the block's mean clock arrival at that corner, so they source nothing and need no clock-tree data.
+``make handoff`` writes the views of the routed block under build/handoff, from the database of the kit-update ECO, whose SPEF is extracted with the updated rules (``HANDOFF_DB=base`` writes those of the frozen block instead). The SDC files stand alone: each port budget is written as a plain delay at the port, which includes the block's mean clock arrival at that corner, so they source nothing and need no clock-tree data.
 
 .. list-table::
    :header-rows: 1
@@ -115,5 +115,7 @@ Hand-off views
      - ide_tx_slow.spef, ide_tx_fast.spef
    * - constraints, one per mode and corner
      - ide_tx_func_slow.sdc, ide_tx_func_fast.sdc, ide_tx_shift_slow.sdc, ide_tx_shift_fast.sdc
+   * - the kit-update ECO and its derivation
+     - eco/kit_update.py, eco/kit_eco.tcl, eco/eco_route.tcl
 
 The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 299 ps of the block's own tree at SS (195 ps at FF), ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.

@@ -56,6 +56,19 @@ foreach name [dict keys $rewired] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# With ECO_ROUTE=all every signal net is routed again from the guides of
+# the incremental global route. On this block the detailed router did not
+# converge over kept wires (2.36 M violations after its first iteration with
+# 10,903 nets rewired), while a route of the whole block converges.
+set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+if {$route_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -70,7 +83,7 @@ global_route -end_incremental
 # rewired nets keep their guides.
 set unguided 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![dict exists $rewired [$net getName]]} {
+  if {!$route_all && [$net getWire] ne "NULL" && ![dict exists $rewired [$net getName]]} {
     $net clearGuides
     incr unguided
   }
@@ -78,7 +91,7 @@ foreach net [$block getNets] {
 puts "eco: guides taken off $unguided routed nets"
 
 # the flow's own detailed route
-if {[dict size $rewired] > 0} {
+if {$route_all || [dict size $rewired] > 0} {
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
   puts "eco: [detailed_route_num_drvs] violations after detailed route"
 } else {
