@@ -89,10 +89,11 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/groute.done
 	touch $@
 
 # Repairs on the routed block, from the router's database to a database of
-# their own. The finish stage does not read it yet: its incremental detailed
-# route does not converge (runs/route_eco.rst).
+# their own. The finish stage does not read it. The detailed route over kept
+# wires does not converge on this block, so the round routes it whole
+# (runs/route_eco.rst).
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/route.done
-	set -o pipefail; ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_eco.odb \
+	set -o pipefail; ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_eco.odb ECO_ROUTE=all \
 	  ECO_THREADS=$(FLOW_CORES) FUNC_SDC=$(CURDIR)/flow/ide_tx_func.sdc \
 	  openroad -exit -no_splash flow/hooks/route_eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/route_eco.log
 	touch $@

@@ -115,3 +115,34 @@ iteration still sweeps the whole die, with the memory of a full route
 third pass's global route and were stopped by a guard that ends the trial
 when less than 4 GB of memory is left, so the round has not yet run to its
 end. It must run alone, like the full detailed route.
+
+Kept wires at scale
+-------------------
+
+The kit-update ECO (eco-4, ``make eco-kit`` on finish-ru4-3) gave the
+routing half its first large edit: 9,903 cells new, moved or resized, of
+them 5,673 Vt swaps in place, and 10,903 nets rewired. Global route's
+incremental end also rerouted the nets of the swapped cells, so 14,207 more
+nets lost their wires, and 87,191 routed nets kept theirs with no guide.
+Track assignment laid 287,305 wires, a third of a full route. The first
+iteration then went the way of eco-1::
+
+       Completing 20% with 0 violations.
+       Completing 30% with 1051009 violations.
+       Completing 60% with 1687600 violations.
+       Completing 80% with 2356617 violations.
+
+The full route of the same block had 8,305, 16,868 and 24,430 at those
+marks. The count grows at each of the router's batch boundaries, across
+the whole die, not in one place, and the run was stopped before the end of
+its first iteration. Three rounds over kept wires have now failed or not
+finished on this block (eco-1 with guides on every net, eco-3 stopped by the
+memory guard, eco-4). The DRC report of the first iteration was not
+written, so the rule behind the count is not known.
+
+The round therefore routes the whole block again when ``ECO_ROUTE=all``:
+every signal wire is destroyed after the edits, every net keeps the guide
+of the incremental global route, and ``detailed_route`` runs with the
+flow's arguments. This is a full detailed route of the block on the
+unchanged placement, so it costs the time and memory of one (1 h 17 min
+and 37.1 GB in route-ru4-5). ``make eco`` and ``make eco-kit`` both set it.

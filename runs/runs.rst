@@ -410,6 +410,16 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,409
      -
      - third_pass.rst
+   * - signoff-5
+     - whole run on finish-ru4-3, SIGNOFF PASS (30 passed)
+     - +46.4 (func)
+     -
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 13,409
+     -
+     - third_pass.rst
    * - rtl-3
      - rtl check alone on finish-ru4-3 (24 min)
      -

@@ -253,3 +253,16 @@ and 15 of 20 in control logic. The rtl check proved 7,935 of 8,381
 registers' next states, and 64 random runs of 20,000 cycles found no
 difference in the rest. Slack and IR agree with signoff-3 and rest-3 to the
 last digit.
+
+signoff-5 repeated the whole run on the same database with the stale row
+gone and ``runs/signoff.csv`` in place, beside the stopped ECO session. It
+ended in SIGNOFF PASS after about 68 minutes, every figure within 2% of the
+record::
+
+   PASS  mutants      2 of 2 items passed, 4078 s
+   PASS  rtl          7 of 7 items passed, 3362 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ide_tx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The database was built by the flow files of this commit range (the content
+stamps of every stage are unchanged), but not from an empty build folder.

@@ -160,6 +160,11 @@ for test in idle workload; do
   echo "$test window $start to $end ns"
 done
 
+# throughput of the gate-level workload run, for the exit criteria
+busy=$(sed -n 's/^FIGURE tx_busy_pct \([0-9.]*\)$/\1/p' "$build/workload.log")
+[ -n "$busy" ] || fail "no FIGURE tx_busy_pct in $build/workload.log"
+echo "gate-level workload tx_busy_pct $busy"
+
 # power of each window
 for test in idle workload; do
   POWER_PLATFORM=$platform POWER_ODB=$odb POWER_SPEF=$spef POWER_WINDOW=$test POWER_VCD=$build/$test.vcd \
