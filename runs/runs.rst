@@ -420,6 +420,16 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,409
      -
      - third_pass.rst
+   * - own-5
+     - every own check on finish-ru4-3 with signoff-5's parasitics, all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_pass.rst
    * - rtl-3
      - rtl check alone on finish-ru4-3 (24 min)
      -

@@ -266,3 +266,10 @@ record::
 
 The database was built by the flow files of this commit range (the content
 stamps of every stage are unchanged), but not from an empty build folder.
+
+own-5 ran every own check on the same database in one ``make -k
+own-checks``, with the parasitics of signoff-5: reset x-check, SLVT share
+13.8%, scan shift through all eight chains, clock check 16 passed, round
+path +73.3 ps and GHASH loop +192.9 ps against the 55 ps reserve, floorplan
+check 0 failures, and idle power 12.17% of the workload with 100.00
+tx_busy_pct in the gate-level workload run. All passed (exit 0).
