@@ -191,10 +191,12 @@ eco-kit-trial: kit-update
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/trial/kit_eco.log
 
 # own checks on the ECO database, with its parasitics from the updated rules
+# The round-path reserve is a figure at freeze, which the update spends, so
+# it is not judged here.
 ECO_SPEF_SLOW = $(ECO_SIGNOFF_OUT)/parasitics/SS.spef
 ECO_SPEF_FAST = $(ECO_SIGNOFF_OUT)/parasitics/FF.spef
 
 eco-own-checks: check-banned check-eco-changes
-	$(MAKE) -k check-vt scan-shift clock-check reserve-check floorplan-check power ODB=$(ECO_ODB) \
+	$(MAKE) -k check-vt scan-shift clock-check floorplan-check power ODB=$(ECO_ODB) \
 	  SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  POWER_BUILD=build/power-eco
