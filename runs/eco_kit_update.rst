@@ -3,10 +3,11 @@ Kit update for the ECO
 
 The kit update bans weak SLVT cells and the four-input gates, and raises
 wire capacitance. It is taken by ECO on the signed-off database
-(``build/flow/results/asap7/ide_tx/base/6_final.odb``). ``make kit-update``
-derives it from the installed ASAP7 kit with ``eco/kit_update.py`` and
-writes it under ``build/eco/kit``. No kit file is kept in the repository.
-The ECO itself has not been run.
+(``build/flow/results/asap7/ide_tx/base/6_final.odb``, finish-ru4-3, which
+passed signoff-5). ``make kit-update`` derives it from the installed ASAP7
+kit with ``eco/kit_update.py`` and writes it under ``build/eco/kit``. No kit
+file is kept in the repository. ``make eco-kit`` made the ECO database
+``build/flow/results/asap7/ide_tx/eco/6_final.odb`` in run eco-5.
 
 Banned cells
 ------------
@@ -137,10 +138,10 @@ Banned instances in the signed-off block
 ``make check-banned ODB=build/flow/results/asap7/ide_tx/base/6_final.odb``
 fails, as it must before the ECO::
 
-   SLVT below x2                    6377
-   NAND4/NOR4/AND4/OR4              1921
-   banned                           7933 of 253899
-   FAIL 7933 banned instances of 29 masters
+   SLVT below x2                    6230
+   NAND4/NOR4/AND4/OR4              2020
+   banned                           7845 of 253882
+   FAIL 7845 banned instances of 32 masters
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +154,20 @@ fails, as it must before the ECO::
    * - below x2
      - 0
      - 0
-     - 6,377
-     - 6,377
+     - 6,230
+     - 6,230
    * - NAND4/NOR4/AND4/OR4
-     - 1,066
-     - 487
-     - 368
-     - 1,921
+     - 1,139
+     - 474
+     - 407
+     - 2,020
 
-365 SLVT AND4x1 and OR4x1 are counted under both kinds. The largest
-masters are AO21x1 (1,446), OR3x1 (782) and NAND2x1 (644) in SLVT, and
-AND4x1 (551) and OR4x1 (515) in LVT. No NAND4 or NOR4 is used. The block has
-109,950 standard cells besides fill, decap and taps, so the banned ones are
-7.2% of them, and 6% is 6,597 cells beyond the replacements.
-
-The 6,012 banned SLVT cells that are not four-input gates have an RVT twin
-of the same footprint. A copy with them swapped in place
-(``eco/plant_change.tcl``, ``CHANGE=swap``) left 1,921 banned instances,
-all four-input gates, and its SLVT share fell from 14.0% to 8.5%
-(``check-vt``, limit 35%).
+405 SLVT AND4x1 and OR4x1 are counted under both kinds. The largest
+masters are AO21x1 (1,305), OR3x1 (755) and NAND2x1 (595) in SLVT, and
+AND4x1 (574) and OR4x1 (563) in LVT. No NAND4 or NOR4 is used. Three SLVT
+scan flops (SDFHx1) are banned too. The block has 110,102 standard cells
+besides fill, decap and taps, so the banned ones are 7.1% of them, and 6%
+is 6,606 cells beyond the replacements.
 
 Check of ECO changes
 --------------------
@@ -222,25 +218,68 @@ Sign-off configuration
 ----------------------
 
 ``signoff/ide_tx_eco.toml`` takes the locked limits, modes, crossings and
-macros of the signed-off block. Its database and GDS are
-``build/flow/results/asap7/ide_tx/eco/6_final.odb`` and ``6_final.gds``.
-SS, TT and FF each name the updated rules with ``rcx``. ``[frozen]`` starts
-from the signed-off database and keeps ports, pins, pin order and outline.
-Equivalence and the RTL compare run against the frozen synthesized netlist
-and the RTL, as for the signed-off block. ``signoff validate`` accepts it.
-It has not been run.
+macros of the signed-off block. Its database and GDS are those of the
+variant named by ``database`` (``eco`` by default), so ``-D database=base``
+times the frozen block on the updated kit. SS, TT and FF each name the
+updated rules with ``rcx``. ``[frozen]`` starts from the signed-off
+database and keeps ports, pins, pin order and outline. Equivalence and the
+RTL compare run against the frozen synthesized netlist and the RTL, as for
+the signed-off block.
 
-Not checked
------------
+Cost of the update on the signed-off block
+------------------------------------------
 
-The ECO has not been made, so neither check has seen an ECO database, and
-``check-banned`` has not been seen to pass. The cell check was not tried on
-a moved pin or a changed outline. Whether the sign-off's lock accepts a
-configuration of another name on the same locked limits, and whether its
-corner check takes the updated rules as maximum RC at SS and minimum RC at
-FF, is known only from a run. ``setRC_updated.tcl`` was compared with the
-platform's file but not sourced, since ``set_layer_rc`` needs a linked
-design.
+The run eco-base times the frozen block (finish-ru4-3) on the updated kit:
+``signoff run signoff/ide_tx_eco.toml -D database=base --only
+parasitics,corners,slack,electrical,clocks,power,ir``. Extraction with the
+updated rules raised the wire capacitance to 135.1 pF at every corner. All
+seven checks passed, so the frozen block would still meet every timing,
+slew and drop limit on the updated kit. The own checks were run on the same
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - installed kit (signoff-4)
+     - updated kit (eco-base)
+   * - setup, func at SS
+     - +46.4 ps
+     - +23.0 ps
+   * - setup, func at TT and FF (rst_n to tl_ready)
+     - +119.4 ps, +145.2 ps
+     - +118.0 ps, +144.4 ps
+   * - setup, shift at SS
+     - +623.1 ps
+     - +618.1 ps
+   * - hold at SS, TT and FF
+     - +32.5 ps, +14.7 ps, +4.2 ps
+     - +33.9 ps, +15.7 ps, +5.0 ps
+   * - round path at SS (own check)
+     - +73.3 ps
+     - +51.0 ps
+   * - GHASH loop at SS (own check)
+     - +192.9 ps
+     - +167.1 ps
+   * - clk insertion and skew at SS (own check)
+     - 298.7 ps, 72.6 ps
+     - 301.9 ps, 72.3 ps
+   * - clk insertion and skew at FF (own check)
+     - 194.6 ps, 47.2 ps
+     - 197.6 ps, 48.0 ps
+   * - static IR drop, VDD and VSS
+     - 1.94%, 2.36%
+     - 1.97%, 2.39%
+   * - power on the workload at TT
+     - 92.76 mW
+     - 93.57 mW
+
+The update costs the worst setup path 23.4 ps and the round path 22.3 ps,
+both within the 55 ps that the specification keeps for it. The worst path
+at SS is the same in both (``u_framer/header_read[0]`` to the address of
+counter bank 0). The round path now reads 51.0 ps, under the freeze
+reserve, which is expected once the reserve has been spent. Hold improves
+slightly because the added capacitance slows the data more than the tree.
 
 ECO round
 ---------
@@ -275,79 +314,56 @@ reports timing with the changed nets estimated.
    * - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
      - 30 ps, 10 ps
    * - ``ECO_THREADS``
-     - 4
+     - 4 (``make eco-kit`` gives the flow's 8)
+   * - ``ECO_ROUTE``
+     - rewired nets only; ``all`` routes every signal net again, as
+       ``make eco-kit`` sets
 
 Each timing state is reported twice, as the flow reads the SDC (scan free)
 and with scan held off as in the functional mode of sign-off. The round
 path (endpoints ``u_ring/g_unit*u_round/state*/D``) and the GHASH loop
 (``u_ghash/*/D``) are reported apart.
 
-Cost of the update
-~~~~~~~~~~~~~~~~~~
-
-On the second routed pass (``build/pass2/6_final.odb``, the same database
-as the signed-off one), extracted with the updated rules, the worst paths
-read (ps):
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - corner
-     - setup
-     - hold
-     - round path
-     - GHASH
-   * - flow
-     - slow
-     - +3.8
-     - -28.8
-     - +17.1
-     - +126.9
-   * - flow
-     - fast
-     - +162.2
-     - -18.5
-     - +455.4
-     - +424.7
-   * - functional
-     - slow
-     - +3.8
-     - +38.0
-     - +17.1
-     - +126.9
-   * - functional
-     - fast
-     - +162.2
-     - +5.7
-     - +455.4
-     - +424.7
-
-With the kit's rules the same database had +34.1 ps on its worst path
-(``u_keyslot/cmd_done``) and +42.1 ps on the round path, so the update
-costs 30.3 ps and 25.0 ps at SS. The worst round path starts at a
-``state`` register whose INVx1 drives ten S-box inputs at a slew of 334 ps::
-
-   10   21.36  333.74  211.18  580.54 ^ u_ring/g_unit[3].g_middle.u_round/_1313_/Y (INVx1_ASAP7_75t_R)
-
-63 pins exceed the slew limit of 320 ps at SS, none the capacitance
-limit. The worst is an S-box input of the round path at 376 ps
-(``u_ring/g_unit[1].g_middle.u_round/g_sbox[10].u_sbox``). The hold misses of the flow view
-are the scan inputs into the chain heads, known from the repair stage on
-the routed block.
-
-Replacements
-~~~~~~~~~~~~
-
 Slack is read once, before any edit. A banned SLVT cell below x2 is swapped
 in place for its twin of the same footprint: RVT where its setup slack is
 at least 150 ps, else LVT. No SLVT x2 cell has the footprint of its x1. A
 four-input gate is rebuilt as a three-input gate and a two-input gate of
-the same kind (AND4 as AND3 and AND2, OR4 as OR3 and OR2), and the input
-of least slack drives the two-input gate. The new cells keep the old Vt
-(LVT for SLVT), take SLVT x2 below 50 ps of slack, and are named
+the same kind (AND4 as AND3 and AND2, OR4 as OR3 and OR2), and the input of
+least slack drives the two-input gate. The new cells keep the old Vt (LVT
+for SLVT), take SLVT x2 below 50 ps of slack, and are named
 ``eco_banned_<n>``. They are placed side by side at the old location and
-legalized with every unchanged cell locked.
+legalized with every unchanged cell locked. The repair then runs with the
+banned cells and the flow's list excluded, a setup margin of 30 ps (what
+the update took from the worst path of the second pass) and the hold margin
+of 10 ps of the repair stage.
+
+ECO of the signed-off block
+---------------------------
+
+Run eco-5 (``make eco-kit``, 8 threads) read finish-ru4-3. With the updated
+rules the worst paths read, before any edit (ps, functional view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - round path
+     - GHASH
+   * - slow
+     - +23.0
+     - +33.9
+     - +51.0
+     - +156.8
+   * - fast
+     - +144.4
+     - +5.0
+     - +472.8
+     - +375.5
+
+No pin was over the slew or capacitance limit. The figures agree with
+eco-base, whose sign-off extraction gave +23.0 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -355,127 +371,256 @@ legalized with every unchanged cell locked.
    * - replacement
      - instances
    * - SLVT below x2 to the RVT twin
-     - 4,291
+     - 4,202
    * - SLVT below x2 to the LVT twin
-     - 1,721
+     - 1,623
    * - AND4 as AND3 and AND2
-     - 1,111
+     - 1,162
    * - OR4 as OR3 and OR2
-     - 810
+     - 858
    * - NAND4, NOR4
      - 0
 
-The 1,921 rebuilt gates give 3,842 new cells.
+The 2,020 rebuilt gates gave 4,040 new cells. The repair then worked on
+Steiner estimates of the changed nets: ``repair_design`` found 3 slew
+violations and added 5 buffers, ``repair_timing -setup`` with its 30 ps
+margin took 86 endpoints from -65.8 ps (counter bank 0's address, on
+estimates) to +31.0 ps by resizing 49 cells (16 up, 33 Vt) and swapping
+pins on 2, and ``repair_timing -hold`` added 3 hold buffers. Legalization
+moved 9,903 new or resized cells, at most 13.0 um, and HPWL rose 0.15%.
 
-Repair
-~~~~~~
+Routing
+~~~~~~~
 
-The repair runs with the banned cells and the flow's list excluded. The
-setup margin is 30 ps, which wins back what the update took from the worst
-path (30.3 ps) for the detailed route, whose new wires replace the ones
-extracted here. The hold margin is the 10 ps of the repair stage on the
-routed block. Nets of touched cells are estimated from Steiner trees, the
-others keep the extracted parasitics.
+The first try (eco-4) rewired the 10,903 nets of changed cells over the
+kept wires of the rest, and its detailed route reached 2.36 M violations in
+its first iteration, so it was stopped (``runs/route_eco.rst``). eco-5
+routed every signal net again from the guides of the incremental global
+route, on the ECO's placement::
+
+   [INFO DRT-0199]   Number of violations = 38980.
+   [INFO DRT-0199]   Number of violations = 6639.
+   [INFO DRT-0199]   Number of violations = 5585.
+   [INFO DRT-0199]   Number of violations = 130.
+   ...
+   eco: 0 violations after detailed route
+
+The detailed route took 1 h 14 min 51 s and 35.1 GB at its peak (the
+block's own route: 1 h 6 min, 36.2 GB), and the wire length came to
+700,243 um against 698,891 um. The session was held for 48 minutes before
+its detailed route while signoff-5 ran, so ``make eco-kit`` took 2 h 25 min
+in all, of which about 1 h 36 min were work. The flow's final report and
+GDS took 20 s and 3 minutes.
+
+Timing on the new wires, with the updated rules (ps, functional view):
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - result
-   * - ``repair_design``
-     - 28 slew violations, 48 buffers, 8 cells resized
-   * - ``repair_timing -setup``
-     - 232 endpoints below the margin, 40 cells resized (20 up, 20 Vt),
-       1 buffer, 3 pin swaps
-   * - ``repair_timing -hold``
-     - 11 endpoints, 14 hold buffers
-   * - legalization
-     - 9,933 cells free to move, largest move 11.8 um, HPWL +0.1%
+   * - corner
+     - setup
+     - hold
+     - round path
+     - GHASH
+   * - slow
+     - +15.4
+     - +34.0
+     - +17.5
+     - +128.0
+   * - fast
+     - +144.5
+     - +9.6
+     - +463.4
+     - +351.6
 
-A trial with a 20 ps margin (before the SDC left the reset bypass to
-``ring_out_frame`` untimed) ended at +19.0 ps with 25 cells resized.
+The round path lost 33.5 ps to the ECO, more than the repair's estimate
+(+31.0 ps): routed again, two of its nets in ``g_unit[1]`` hang 14.8 fF
+and 16.8 fF on an AO32x1 and an XNOR2x1 (232 ps and 211 ps of slew), whose
+SLVT x1 forms the update bans. No slew limit is broken, and the worst path
+of the block stays positive.
 
-Trial on the second routed pass
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Checks on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ECO_SKIP_ROUTE=1 ECO_IN=build/pass2/6_final.odb`` took 5 to 6.5 minutes on
-four threads, with a peak of 4.2 GB, of which the extraction and the report
-before any change take about 4 minutes. ``make eco-kit ECO_SKIP_ROUTE=1
-FROZEN_ODB=build/pass2/6_final.odb`` gave the same counts and slack, so the
-target's trial path has been run too. The three checks on
-``kit_eco_unrouted.odb`` passed::
+::
 
-   banned                              0 of 116945
+   banned                              0 of 256123
    PASS no banned instances
 
    change         banned       rest
-   added            3842         63
-   removed          1921          0
-   resized          6012         27
+   added            4040          8
+   removed          2020          0
+   resized          5825         30
    moved               0          0
-   touched         11775         90   of 109950 standard cells
-   share          10.71%      0.08%
-   PASS no macro or pin moved, 0.08% touched beyond the banned replacements, limit 6.0%
+   touched         11885         38   of 110102 standard cells
+   share          10.79%      0.03%
+   PASS no macro or pin moved, 0.03% touched beyond the banned replacements, limit 6.0%
 
-   PASS SLVT share 8.1%, limit 35.0%
+The 8 cells added beyond the replacements are the repair's 5 buffers and
+3 hold buffers. The own checks on the ECO database (own-eco5, ``make eco-own-checks``
+with the sign-off's parasitics for the clock check) all passed:
+SLVT share 8.0% (limit 35%), scan shift through all eight chains (8,250
+flops), floorplan check 0 failures, clk insertion 302.1 ps at SS and 198.0
+ps at FF with skew 72.7 ps and 48.6 ps, and idle power 11.95% of the
+workload (6.43 of 53.81 mW, 100.00% of pins annotated) with 100.00
+tx_busy_pct in the gate-level workload run on the ECO netlist with its
+updated parasitics. The round-path reserve is a figure at freeze and is
+not judged on the ECO database: the round path reads +17.5 ps and the GHASH
+loop +172.0 ps at SS.
 
-The 63 added cells are the repair's buffers. The SLVT share fell from
-14.0% to 8.1% (LVT 43.7%, RVT 48.2%). Timing after the repair, with the
-10,520 nets of new, moved and resized cells estimated and the rest as
-extracted (ps):
+Sign-off
+~~~~~~~~
+
+The whole run se1 (``signoff run signoff/ide_tx_eco.toml -j 6 --record``)
+passed 29 checks and erred on one::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR rtl          0 of 1 items passed, 2808 s
+        error run: read_slang: yosys had not finished after 45 minutes (patience = 3 triples every time-out)
+   SIGNOFF FAIL ide_tx_eco (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, record
+
+The rtl compare read the RTL while the run's other checks and the own
+checks beside it held the machine's memory, and 28 GB of swap were in use,
+so its read ran past the 45 minutes that patience 3 gives. Both
+configurations now have patience 4. The check was then run alone (se1-rtl)
+with the new patience: it passed, 7 of 7 items in 27 minutes, with 447 of
+25,880 compare points resting on 20,000 random cycles (the GHASH carry
+registers, as on the frozen block). The ECO database therefore has every
+check passed, but in two runs, and no whole run with SIGNOFF PASS yet. Setup at SS is +15.4 ps
+(``u_keyslot/event_commit`` to a hold-off queue's head state), hold +9.6 ps
+at FF, static drop 1.96% on VDD and 2.40% on VSS, and the worst slew
+318.6 ps against the 320 ps limit, at an S-box input of ``g_unit[1]``.
+Equivalence proved all 8,257 registers against the frozen synthesized
+netlist, and ``[frozen]`` found no change of ports, pins, pin order or
+outline. The figures of se1 are in ``runs/signoff.csv`` under
+``ide_tx_eco``.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` wrote the views of the ECO database under
+``build/handoff`` (591 MB) with se1's SPEF, one OpenROAD session a corner.
+The fast Liberty gives dl_valid a clock-to-output of 272.6 ps at the
+smallest load, against 451.1 ps in the slow one, so the fast view carries
+its own corner's delays. The SDC files source nothing, and their port
+budgets are numbers (dl_ready: 159.1 ps minimum and 559.1 ps maximum at
+FF).
+
+Three cases
+-----------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - corner
-     - setup before
-     - setup after
-     - hold before
-     - hold after
-     - round path after
-   * - flow
-     - slow
-     - +3.8
-     - +31.4
-     - -28.8
-     - +12.8
-     - +31.7
-   * - flow
-     - fast
-     - +162.2
-     - +162.2
-     - -18.5
-     - +10.1
-     - +459.4
-   * - functional
-     - slow
-     - +3.8
-     - +30.9
-     - +38.0
-     - +38.0
-     - +31.9
-   * - functional
-     - fast
-     - +162.2
-     - +162.2
-     - +5.7
-     - +10.2
-     - +442.7
+   * - target
+     - frozen, installed kit
+     - frozen, updated kit
+     - ECO, updated kit
+   * - setup, func at SS
+     - +46.4 ps
+     - +23.0 ps
+     - +15.4 ps
+   * - setup, func at TT and FF (rst_n to tl_ready)
+     - +119.4 ps, +145.2 ps
+     - +118.0 ps, +144.4 ps
+     - +118.3 ps, +144.5 ps
+   * - setup, shift at SS
+     - +623.1 ps
+     - +618.1 ps
+     - +618.8 ps
+   * - hold at SS, TT and FF
+     - +32.5, +14.7, +4.2 ps
+     - +33.9, +15.7, +5.0 ps
+     - +34.0, +17.8, +9.6 ps
+   * - slew and capacitance
+     - met
+     - met
+     - met (worst slew 318.6 ps)
+   * - round path and GHASH loop at SS (own check)
+     - +73.3 ps, +192.9 ps
+     - +51.0 ps, +167.1 ps
+     - +17.5 ps, +172.0 ps
+   * - clk insertion at SS and FF (own check)
+     - 298.7 ps, 194.6 ps
+     - 301.9 ps, 197.6 ps
+     - 302.1 ps, 198.0 ps
+   * - clk skew at SS and FF (own check)
+     - 72.6 ps, 47.2 ps
+     - 72.3 ps, 48.0 ps
+     - 72.7 ps, 48.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.94%, 2.36%
+     - 1.97%, 2.39%
+     - 1.96%, 2.40%
+   * - power on the workload at TT
+     - 92.76 mW
+     - 93.57 mW
+     - 93.44 mW
+   * - standard-cell idle power (own check)
+     - 12.17%
+     - 12.05%
+     - 11.95%
+   * - gate-level tx_busy_pct (own check)
+     - 100.00
+     - 100.00
+     - 100.00
+   * - SLVT share (own check)
+     - 13.8%
+     - 13.8%
+     - 8.0%
+   * - banned instances
+     - none banned
+     - 7,845
+     - 0
+   * - cells touched beyond the banned replacements
+     -
+     -
+     - 0.03% (38)
+   * - wire length
+     - 698,891 um
+     - 698,891 um
+     - 700,243 um
+   * - routing, DRC, LVS
+     - passed
+     - not run
+     - passed
+   * - runs
+     - signoff-5, own-5
+     - eco-base, own checks on its parasitics
+     - se1, se1-rtl, own-eco5
 
-No pin is over the slew or capacitance limit after the repair, and the
-GHASH loop keeps +156.8 ps at SS.
+The frozen block on the updated kit still meets every limit but the freeze
+reserve, which the update is allowed to spend. The ECO removes every banned
+cell at a further cost of 7.6 ps on the worst path and 33.5 ps on the round
+path, because the LVT and RVT twins of the banned SLVT x1 cells are slower
+and the block was routed again. The idle power case of the middle column
+used the frozen netlist with eco-base's TT parasitics.
 
-Not checked in the ECO round
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Trial on the second routed pass
+-------------------------------
 
-The detailed route was not run, so the figures after the repair are
-estimates on an unrouted database, and ``make eco-kit`` has not run the
-routing half, the flow's finish steps or the final extraction. The
-routing half rewires the nets of every changed cell, the 6,012 Vt twins in
-place included, and its detailed route did not converge in the repair
-stage on the routed block. Estimates from global routes were tried first
-and stopped the repair (RSZ-0074) on the net of a swapped cell. The
-Steiner estimates use the platform's average wire RC, which the update
-leaves unchanged, so the changed nets are estimated without the added
-capacitance. Shift mode and sign-off were not run on the ECO database.
+Before the third pass, ``ECO_SKIP_ROUTE=1`` ran the edits and repair on
+``build/pass2/6_final.odb`` (finish-ru4-2) in 5 to 6.5 minutes on four
+threads with a peak of 4.2 GB. The update took that block's worst path
+from +34.1 to +3.8 ps and its round path from +42.1 to +17.1 ps, with 63
+pins over the slew limit. The ECO replaced 7,933 banned instances (4,291
+RVT and 1,721 LVT twins, 1,111 AND4 and 810 OR4 rebuilt), touched 0.08%
+beyond them, and estimated +30.9 ps after the repair. Estimates from global
+routes were tried first and stopped the repair (RSZ-0074) on the net of a
+swapped cell, so changed nets are estimated from Steiner trees.
+
+Not checked
+-----------
+
+The ECO database has no ECO round of its own after the route, so the round
+path keeps the +17.5 ps it routed to. The release run (``make signoff`` from
+an empty build folder, and ``signoff run --release`` on both
+configurations) has not been made. The cell check was not tried on a moved
+pin or a changed outline. ``setRC_updated.tcl`` was compared with the
+platform's file and sourced by the ECO session, but the ECO's repair
+estimates changed nets with the platform's average wire RC, which the update
+leaves unchanged. The DRC report of the diverging route over kept wires
+(eco-4) was not written, so the rule behind its count is not known.

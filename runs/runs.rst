@@ -460,3 +460,63 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - third_pass.rst
+   * - eco-base
+     - frozen block on the updated kit (parasitics, corners, slack, electrical, clocks, power, ir passed)
+     - +23.0 (func)
+     -
+     - +5.0 (FF)
+     -
+     -
+     -
+     -
+     - eco_kit_update.rst
+   * - eco-4
+     - kit-update ECO over kept wires, stopped in the first iteration at 2.36 M violations
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - eco-5
+     - kit-update ECO, whole block routed again (1 h 15 min, 35.1 GB), 0 violations
+     - +15.4 (func)
+     -
+     - +9.6 (FF)
+     -
+     - 0
+     - 13,558
+     - 112,130
+     - eco_kit_update.rst
+   * - se1
+     - whole run on eco-5 with --record, 29 passed, rtl erred (time-out while swapping)
+     - +15.4 (func)
+     -
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 13,558
+     -
+     - eco_kit_update.rst
+   * - se1-rtl
+     - rtl check alone on eco-5, patience 4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_kit_update.rst
+   * - own-eco5
+     - every own check on eco-5 with se1's parasitics, all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_kit_update.rst

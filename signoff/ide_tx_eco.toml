@@ -1,7 +1,9 @@
 include = ["signoff/ide_tx.limits.toml", "signoff/ide_tx.power.toml"]
 design = "design.json"
-# about 110,000 cells: every tool gets three times its time-out
-patience = 3
+# About 110,000 cells, so every tool gets four times its time-out. The rtl
+# compare took 24 minutes alone, but its read of the RTL ran past the 45
+# minutes of patience 3 while the machine swapped.
+patience = 4
 
 # -D database=base times the frozen block on the updated kit
 [vars]
