@@ -57,7 +57,7 @@ The size is twice the first estimate because the table S-boxes were chosen for t
 
 ## Tools
 
-The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the `cryptography` package, and the `signoff` command, which is the project's sign-off. Only a `signoff run` whose last line is SIGNOFF PASS signs the design off. rumur (a Debian package) runs the Murphi models.
+The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the `cryptography` package, and the `signoff` command, which is the project's sign-off. Only a `signoff run` whose last line is SIGNOFF PASS signs the design off. rumur (a Debian package) runs the Murphi models. A whole sign-off run needs about 70 GB of memory when its rtl compare (up to 31 GB) overlaps the mutants' proofs (about 22 GB); the runs here had 47 GB of memory and a 56 GB swap file, and the detailed route (37 GB) was held while one ran.
 
 ## Commands
 
