@@ -73,15 +73,29 @@ picture:
 	$(PYTHON) scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(FLOW_LEFS) --out runs/ide_tx_routed.png
 
 # The whole sign-off run and the own checks, on the frozen block and then on
-# its kit-update ECO. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# its kit-update ECO. The frozen block's own checks (a few GB) run beside the
+# ECO, whose detailed route is the only large job then. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars.
 ECO_SIGNOFF_OUT = build/signoff/ide_tx_eco
+SIGNOFF_LOGS = build/logs
 
-signoff: finish eco-kit
+signoff:
+	$(MAKE) finish
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	echo "signoff: frozen block from $$(date -u +%H:%M:%S)"; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k own-checks ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) || status=1; \
+	echo "signoff: own checks of the frozen block and the ECO from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) -k own-checks ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) \
+	  > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
+	$(MAKE) eco-kit; eco=$$?; \
+	wait $$own || { status=1; echo "signoff: an own check of the frozen block failed"; }; \
+	cat $(SIGNOFF_LOGS)/own-checks.log; \
+	if [ $$eco -ne 0 ]; then echo "signoff: the ECO failed"; exit 1; fi; \
+	echo "signoff: ECO database from $$(date -u +%H:%M:%S)"; \
 	$(SIGNOFF) run signoff/ide_tx_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	echo "signoff: ended at $$(date -u +%H:%M:%S) with status $$status"; \
 	exit $$status
 
 own-checks: xcheck check-vt scan-shift clock-check reserve-check floorplan-check power
