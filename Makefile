@@ -73,9 +73,11 @@ picture:
 	$(PYTHON) scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(FLOW_LEFS) --out runs/ide_tx_routed.png
 
 # The whole sign-off run and the own checks, on the frozen block and then on
-# its kit-update ECO. The frozen block's own checks (a few GB) run beside the
-# ECO, whose detailed route is the only large job then. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars.
+# its kit-update ECO. Own checks need a few GB, so they run beside the large
+# jobs: the frozen block's beside the ECO (its detailed route), the ECO's
+# beside its sign-off run, all but the clock check, which reads that run's
+# parasitics. SIGNOFF_FLAGS=--record writes runs/signoff.csv;
+# SIGNOFF_FLAGS=--release applies the release bars.
 ECO_SIGNOFF_OUT = build/signoff/ide_tx_eco
 SIGNOFF_LOGS = build/logs
 
@@ -92,9 +94,12 @@ signoff:
 	wait $$own || { status=1; echo "signoff: an own check of the frozen block failed"; }; \
 	cat $(SIGNOFF_LOGS)/own-checks.log; \
 	if [ $$eco -ne 0 ]; then echo "signoff: the ECO failed"; exit 1; fi; \
-	echo "signoff: ECO database from $$(date -u +%H:%M:%S)"; \
+	echo "signoff: ECO database and its own checks from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) -k eco-own-checks ECO_CLOCK_CHECK=0 > $(SIGNOFF_LOGS)/eco-own-checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/ide_tx_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	wait $$own || { status=1; echo "signoff: an own check of the ECO database failed"; }; \
+	cat $(SIGNOFF_LOGS)/eco-own-checks.log; \
+	$(MAKE) clock-check ODB=$(ECO_ODB) CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) || status=1; \
 	echo "signoff: ended at $$(date -u +%H:%M:%S) with status $$status"; \
 	exit $$status
 
@@ -210,7 +215,11 @@ eco-kit-trial: kit-update
 ECO_SPEF_SLOW = $(ECO_SIGNOFF_OUT)/parasitics/SS.spef
 ECO_SPEF_FAST = $(ECO_SIGNOFF_OUT)/parasitics/FF.spef
 
+# ECO_CLOCK_CHECK=0 leaves out the clock check, for a run beside the sign-off
+# run that writes the parasitics it reads.
+ECO_CLOCK_CHECK ?= 1
+
 eco-own-checks: check-banned check-eco-changes
-	$(MAKE) -k check-vt scan-shift clock-check floorplan-check power ODB=$(ECO_ODB) \
+	$(MAKE) -k check-vt scan-shift $(if $(filter 1,$(ECO_CLOCK_CHECK)),clock-check) floorplan-check power ODB=$(ECO_ODB) \
 	  SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  POWER_BUILD=build/power-eco
