@@ -1,9 +1,11 @@
 include = ["signoff/ide_tx.limits.toml", "signoff/ide_tx.power.toml"]
 design = "design.json"
-# About 110,000 cells, so every tool gets four times its time-out. The rtl
-# compare took 24 minutes alone, but its read of the RTL ran past the 45
-# minutes of patience 3 while the machine swapped.
-patience = 4
+# About 110,000 cells, so every tool gets six times its time-out. In a whole
+# run the rtl compare's read of the RTL (20 to 26 GB) meets the mutants' two
+# proof models (about 15 GB each) on a 47 GB machine: the compare took 24
+# minutes alone, but its read ran past 45 minutes (patience 3) and 60
+# minutes (patience 4) in whole runs with other jobs beside them.
+patience = 6
 
 [files]
 synth = "build/flow/results/asap7/ide_tx/base/1_2_yosys.v"
