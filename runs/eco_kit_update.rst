@@ -498,6 +498,12 @@ netlist, and ``[frozen]`` found no change of ports, pins, pin order or
 outline. The figures of se1 are in ``runs/signoff.csv`` under
 ``ide_tx_eco``.
 
+Two later whole runs with the release bars followed (runs/release.rst): se2
+erred on rtl in the same way, its read running past the 60 minutes of
+patience 4 beside the release run's synthesis, and se3, with patience 6,
+ended in SIGNOFF PASS with 31 checks passed and the same figures. The ECO
+database has had a whole run with SIGNOFF PASS since se3.
+
 Hand-off
 ~~~~~~~~
 

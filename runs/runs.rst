@@ -520,3 +520,33 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - eco_kit_update.rst
+   * - se2
+     - whole run on eco-5 with --release, beside rel-1's synthesis and placement: 30 passed, rtl erred (read past 60 min)
+     - +15.4 (func)
+     -
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 13,558
+     -
+     - release.rst
+   * - rel-1
+     - release run from a clean clone with an empty build: flow to GDS, every database equal to finish-ru4-3; whole run with --release SIGNOFF PASS (30 passed); every own check passed; its ECO held
+     - +46.4 (func)
+     -
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 13,409
+     - 110,102
+     - release.rst
+   * - se3
+     - whole run on eco-5 with --release and patience 6, beside rel-1's own checks: SIGNOFF PASS (31 passed)
+     - +15.4 (func)
+     -
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 13,558
+     -
+     - release.rst

@@ -6,9 +6,9 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 The routed block from the final database of finish-ru4-3, the third routed pass, drawn by `make picture`.
 
-The frozen block is signed off: the whole run signoff-5 on finish-ru4-3 ended in SIGNOFF PASS (30 checks passed, commit 39a84bc), and every own check passed on the same database. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The late kit update is taken by ECO on that database (eco-5), and every sign-off check passed on the ECO database, but in two runs: the whole run se1 passed 29 checks and its rtl compare timed out while the machine swapped, and the rtl check alone passed (se1-rtl), so the ECO database has no whole run with SIGNOFF PASS yet. The release run from an empty build folder, `make signoff` of both databases and `signoff run --release`, has not been made, so there is no release 1.0 yet. signoff/pending lists what is open, and each figure below names its run, recorded in runs/.
+The frozen block is signed off. The release run rel-1 rebuilt it from a clean clone with an empty build folder (commit 3cd1bbd): every database equals that of the third pass (finish-ru4-3) bit for bit, its whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS (30 checks passed), and every own check passed on it. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The late kit update is taken by ECO on that database (eco-5), and the ECO database is signed off too: its whole run with the release bars, se3, ended in SIGNOFF PASS (31 checks passed). Release 1.0 is not made yet: rel-1 held its own rebuild of the ECO to give se3 the machine, so `make signoff` from the clean checkout has run through the frozen block only. signoff/pending lists what is open, and each figure below names its run, recorded in runs/.
 
-Version: none released. The figures below come from runs on commits 39a84bc (signoff-5, eco-5) to be1e9d8 (se1, se1-rtl, own-eco5), whose flow and ECO scripts are those of this commit.
+Version: none released (release 1.0 waits for the ECO half of the release run). The frozen block's figures come from rel-1 (commit 3cd1bbd), the ECO database's from eco-5 (commit 39a84bc, whose ECO scripts are those of this commit), se3 and own-eco5, recorded in runs/release.rst and runs/eco_kit_update.rst.
 
 ## Targets
 
@@ -16,22 +16,22 @@ The frozen block is finish-ru4-3 on the installed kit. The ECO database is the k
 
 | target | limit | frozen block | run | ECO database | run |
 |---|---|---|---|---|---|
-| clock at SS, func | 1.0 GHz, no setup violation | +46.4 ps (TT +119.4, FF +145.2) | signoff-5 | +15.4 ps (TT +118.3, FF +144.5) | se1 |
-| hold, func and shift | no violation | +32.5 ps SS, +14.7 ps TT, +4.2 ps FF | signoff-5 | +34.0 ps SS, +17.8 ps TT, +9.6 ps FF | se1 |
-| shift mode setup | no violation | +623.1 ps (10 ns) | signoff-5 | +618.8 ps (10 ns) | se1 |
-| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items) | signoff-5 | met (13 of 13 items, worst slew 318.6 ps) | se1 |
-| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | signoff-5 bench, own-5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | se1 bench, own-eco5 |
-| first ciphertext | at most 36 cycles | 31 | signoff-5 bench | 31 (same RTL, gatesim passes) | se1 |
-| SLVT share | at most 35% of cells | 13.8% | own check, own-5 | 8.0% | own check, own-eco5 |
-| clk insertion delay | at most 350 ps (build target 320) | 298.7 ps SS, 194.6 ps FF | own check, own-5 | 302.1 ps SS, 198.0 ps FF | own check, own-eco5 |
-| clk skew | at most 80 ps (build target 60) | 72.6 ps SS (build target missed), 47.2 ps FF | own check, own-5 | 72.7 ps SS (build target missed), 48.6 ps FF | own check, own-eco5 |
-| setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +73.3 ps and +192.9 ps | own check, own-5 | spent by the update, not judged (+17.5 ps and +172.0 ps) | own check, own-eco5 |
-| standard-cell idle power | at most 15% of full load | 12.17% (6.47 of 53.14 mW) | own check, own-5 | 11.95% (6.43 of 53.81 mW) | own check, own-eco5 |
-| static IR drop | 3% per rail | 1.94% VDD, 2.36% VSS | signoff-5 | 1.96% VDD, 2.40% VSS | se1 |
-| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | signoff-5 | passed (DRC on 85 of 425 windows) | se1 |
-| RTL against the final netlist | proved | 7 of 7 items (7,935 of 8,381 registers proved, the rest by 64 random runs) | signoff-5 | 7 of 7 items (447 of 25,880 points by random cycles) | se1-rtl |
-| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | signoff-5 | 98.98% and 97.32% | se1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | signoff-5 | 27 of 30, 15 of 20 | se1 |
+| clock at SS, func | 1.0 GHz, no setup violation | +46.4 ps (TT +119.4, FF +145.2) | rel-1 | +15.4 ps (TT +118.3, FF +144.5) | se3 |
+| hold, func and shift | no violation | +32.5 ps SS, +14.7 ps TT, +4.2 ps FF | rel-1 | +34.0 ps SS, +17.8 ps TT, +9.6 ps FF | se3 |
+| shift mode setup | no violation | +623.1 ps (10 ns) | rel-1 | +618.8 ps (10 ns) | se3 |
+| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items) | rel-1 | met (13 of 13 items, worst slew 318.6 ps) | se3 |
+| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-1 bench, rel-1 own checks | 100.00 RTL (3-DW 100.00), 100.00 gate level | se3 bench, own-eco5 |
+| first ciphertext | at most 36 cycles | 31 | rel-1 bench | 31 (same RTL, gatesim passes) | se3 |
+| SLVT share | at most 35% of cells | 13.8% | own check, rel-1 | 8.0% | own check, own-eco5 |
+| clk insertion delay | at most 350 ps (build target 320) | 298.7 ps SS, 194.6 ps FF | own check, rel-1 | 302.1 ps SS, 198.0 ps FF | own check, own-eco5 |
+| clk skew | at most 80 ps (build target 60) | 72.6 ps SS (build target missed), 47.2 ps FF | own check, rel-1 | 72.7 ps SS (build target missed), 48.6 ps FF | own check, own-eco5 |
+| setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +73.3 ps and +192.9 ps | own check, rel-1 | spent by the update, not judged (+17.5 ps and +172.0 ps) | own check, own-eco5 |
+| standard-cell idle power | at most 15% of full load | 12.17% (6.47 of 53.14 mW) | own check, rel-1 | 11.95% (6.43 of 53.81 mW) | own check, own-eco5 |
+| static IR drop | 3% per rail | 1.94% VDD, 2.36% VSS | rel-1 | 1.96% VDD, 2.40% VSS | se3 |
+| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | rel-1 | passed (DRC on 85 of 425 windows) | se3 |
+| RTL against the final netlist | proved | 7 of 7 items (7,935 of 8,381 registers proved, the rest by 64 random runs) | rel-1 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se3 |
+| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | rel-1 | 98.98% and 97.32% | se3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | rel-1 | 28 of 30, 15 of 20 | se3 |
 | banned cells after the update | none | 7,845 instances (before the ECO) | eco-5 | 0 (7,845 replaced) | own check, own-eco5 |
 | cells touched beyond the banned replacements | at most 6% | | | 0.03% (38 cells) | own check, own-eco5 |
 | size | about 50,000 placed cells (first estimate) | 110,102 standard cells without fill and taps | finish-ru4-3 | 112,130 standard cells without fill and taps | eco-5 |
@@ -57,7 +57,7 @@ The size is twice the first estimate because the table S-boxes were chosen for t
 
 ## Tools
 
-The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the `cryptography` package, and the `signoff` command, which is the project's sign-off. Only a `signoff run` whose last line is SIGNOFF PASS signs the design off. rumur (a Debian package) runs the Murphi models. A whole sign-off run needs about 70 GB of memory when its rtl compare (up to 31 GB) overlaps the mutants' proofs (about 22 GB); the runs here had 47 GB of memory and a 56 GB swap file, and the detailed route (37 GB) was held while one ran.
+The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the `cryptography` package, and the `signoff` command, which is the project's sign-off. Only a `signoff run` whose last line is SIGNOFF PASS signs the design off. rumur (a Debian package) runs the Murphi models. A whole sign-off run asks for about 65 GB of memory in its first 50 minutes, when the rtl compare's read of the RTL (20 to 26 GB) meets the mutants' two proof models (about 15 GB each) and the checker itself (up to 9 GB). The runs here had 47 GB of memory, a 56 GB swap file and, from rel-1 on, the kernel's compressed swap cache (zswap); these are settings of the machine, not of the repository. With another job of a few GB beside it, the read ran past the 45 and 60 minutes that patience 3 and 4 gave it (se1, se2), so both configurations have patience 6, and the detailed route (37 GB) never runs beside a sign-off run.
 
 ## Commands
 
@@ -68,7 +68,7 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
 | `make cts`, `make groute`, `make route`, `make finish` | the later stages, finish ending in the GDS |
-| `make signoff` | the flow to GDS and the kit-update ECO, then the whole `signoff run` and the own checks on the frozen block and on the ECO database (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); about 6 h 30 min from an empty build on 15 cores |
 | `make handoff` | from the ECO database (`HANDOFF_DB=base` for the frozen block): GDS, final netlist, SDC by mode and corner with the budgets as numbers, abstract LEF, Liberty and SPEF per corner, and the ECO scripts, under build/handoff |
 | `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
 | `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
