@@ -34,7 +34,7 @@ Runs
      - ``make signoff SIGNOFF_FLAGS=--release JOBS=12`` on a clean clone
      - flow to GDS with every database equal to finish-ru4-3; whole run of
        the frozen block SIGNOFF PASS (30 passed); every own check passed; the
-       ECO was held for se3 and the run ended at 00:21 without it
+       ECO was held for se3 and the run ended at 00:20 without it
    * - se3
      - ``signoff run signoff/ide_tx_eco.toml -j 8 --release`` on eco-5, patience
        6, beside rel-1's own checks
@@ -116,7 +116,7 @@ flow does not read, and no stage stamp names them.
      - held
      - its OpenROAD session was stopped (SIGSTOP) at 23:12:13, as it read the
        frozen database, to give se3 the machine, and the run was ended at
-       00:21, so the ECO, its sign-off run and its own checks did not run
+       00:20, so the ECO, its sign-off run and its own checks did not run
 
 The flow's stages ran about 25% slower than the same stages in the third
 pass (detailed route 1 h 29 min against 1 h 11 min) with the same threads
