@@ -38,7 +38,7 @@ Runs
    * - se3
      - ``signoff run signoff/ide_tx_eco.toml -j 8 --release`` on eco-5, patience
        6, beside rel-1's own checks
-     - SIGNOFF PASS: 31 passed; about 1 h 8 min
+     - SIGNOFF PASS: 31 passed; 1 h 9 min 19 s
 
 se2
 ---
@@ -237,7 +237,7 @@ What is open
   off by se3, and not one rebuilt from the clean checkout. A whole
   ``make signoff`` from an empty build takes about 6 h 30 min on this
   machine: flow 2 h 34 min, sign-off 1 h, ECO about 1 h 40 min (its
-  detailed route 1 h 15 min in eco-5), sign-off 1 h 8 min, with the own
+  detailed route 1 h 15 min in eco-5), sign-off 1 h 9 min, with the own
   checks beside the ECO and the second sign-off run.
 - ``make eco-own-checks ECO_CLOCK_CHECK=0`` and the ECO half of the new
   ``make signoff`` recipe did not run in rel-1.
