@@ -622,9 +622,9 @@ Not checked
 -----------
 
 The ECO database has no ECO round of its own after the route, so the round
-path keeps the +17.5 ps it routed to. The release run (``make signoff`` from
-an empty build folder, and ``signoff run --release`` on both
-configurations) has not been made. The cell check was not tried on a moved
+path keeps the +17.5 ps it routed to. The release run (runs/release.rst)
+rebuilt this database from a clean checkout in rel-2, equal to eco-5 by
+md5, and signed it off with the release bars. The cell check was not tried on a moved
 pin or a changed outline. ``setRC_updated.tcl`` was compared with the
 platform's file and sourced by the ECO session, but the ECO's repair
 estimates changed nets with the platform's average wire RC, which the update

@@ -9,6 +9,9 @@ sign-off with the release bars and every own check on both databases::
    ln -s <empty folder> build
    make signoff SIGNOFF_FLAGS=--release JOBS=12
 
+It ran in two parts on one clone and one build folder: rel-1 built the
+frozen block and signed it off, and rel-2 ran the same command again, found
+every flow stage up to date and went on through the ECO and its sign-off.
 It ran on the 15-core, 47 GB design machine with a 56 GB swap file and the
 kernel's compressed swap cache (zswap, lzo, at most 20% of memory) switched
 on; both are settings of the machine and not part of the repository. The
@@ -39,6 +42,12 @@ Runs
      - ``signoff run signoff/ide_tx_eco.toml -j 8 --release`` on eco-5, patience
        6, beside rel-1's own checks
      - SIGNOFF PASS: 31 passed; 1 h 9 min 19 s
+   * - rel-2
+     - ``make signoff SIGNOFF_FLAGS=--release JOBS=12`` again in rel-1's clone
+       and build folder
+     - flow up to date; frozen block SIGNOFF PASS again (30 passed) and every
+       own check passed; ECO database equal to eco-5, SIGNOFF PASS (31
+       passed) and every own check passed; make ended with status 0
 
 se2
 ---
@@ -228,18 +237,134 @@ hold +9.6 ps at FF, worst slew 318.6 ps, IR 1.96% and 2.40%, power 93.44
 mW), except the mutants: 28 of 30 (one more proved equivalent, against 27
 of 30 in se2, where that proof did not end in time) and 15 of 20.
 
-What is open
-~~~~~~~~~~~~
+rel-2
+-----
 
-- The release run is not complete. rel-1 made the frozen block from a clean
-  checkout and signed it off, but held and then ended its own ECO, so the
-  ECO database of the release is eco-5 from the third pass's build, signed
-  off by se3, and not one rebuilt from the clean checkout. A whole
-  ``make signoff`` from an empty build takes about 6 h 30 min on this
-  machine: flow 2 h 34 min, sign-off 1 h, ECO about 1 h 40 min (its
-  detailed route 1 h 15 min in eco-5), sign-off 1 h 9 min, with the own
-  checks beside the ECO and the second sign-off run.
-- ``make eco-own-checks ECO_CLOCK_CHECK=0`` and the ECO half of the new
-  ``make signoff`` recipe did not run in rel-1.
-- The flow's stages ran about 25% slower in rel-1 than in the third pass;
-  the cause was not found (same threads, the machine otherwise idle).
+rel-1's clone and build folder were kept. The clone was fast-forwarded from
+3cd1bbd to 90d3fa6, whose commits changed only run records, the README and
+the pending list, and ``make signoff SIGNOFF_FLAGS=--release JOBS=12`` ran
+again from 00:56. Every stage stamp of the flow matched, so ``make finish``
+did nothing, and the recipe ran all of its sign-off part from the frozen
+block's sign-off run on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - note
+   * - whole sign-off run of the frozen block, ``--release``
+     - 1 h 16 min 17 s
+     - alone, 12 jobs; SIGNOFF PASS, 30 passed
+   * - own checks of the frozen block
+     - 20 min 24 s
+     - beside the ECO; every own check passed
+   * - kit-update ECO
+     - 1 h 58 min 30 s
+     - detailed route 1 h 34 min 0 s, 38.8 GB peak; violations 38,980,
+       6,639, 5,585, 130, 6, ..., 0 after 25 iterations, the same sequence
+       as eco-5
+   * - whole sign-off run of the ECO database, ``--release``
+     - 1 h 19 min 29 s
+     - 12 jobs, beside the ECO database's own checks; SIGNOFF PASS (31 passed)
+   * - own checks of the ECO database
+     - 43 min 15 s
+     - beside its sign-off run, with the flow's parasitics from the updated
+       rules; every own check passed
+   * - clock check of the ECO database
+     - 8 min 40 s
+     - with the ECO sign-off run's parasitics, after it; 16 of 16 passed
+
+The detailed route of the ECO took 1 h 34 min here against 1 h 15 min in
+eco-5, with the same threads and the same violations in every iteration,
+which matches the slower flow of rel-1.
+
+The frozen block signs off again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second whole run of the frozen block gave SIGNOFF PASS with 30 checks
+passed and ``"release": true``, and each of its 109 figures equals rel-1's
+but the simulation time of the RTL bench (2.769 s against 2.808 s). Its rtl
+and mutants checks ended last, at 4,450 s and 4,397 s. The own checks gave
+rel-1's figures again (xcheck 11 of 11, SLVT 13.8%, 8 chains and 8,250 scan
+flops, clock 298.7 and 72.6 ps at SS, 194.6 and 47.2 ps at FF, reserve +73.3
+and +192.9 ps, floorplan 0 failures, idle 12.17%).
+
+The ECO repeats
+~~~~~~~~~~~~~~~
+
+The ECO read rel-1's frozen database, which equals finish-ru4-3's, and
+wrote the database of eco-5 again::
+
+   file                 eco-5          rel-2          (md5, first 12 digits)
+   6_final.odb          704abd0e1a9d   704abd0e1a9d
+   6_final.def          ad1bed5cdde3   ad1bed5cdde3
+   6_final.v            e7150ea5dedd   e7150ea5dedd
+
+Its timing reports before and after the edits are equal to eco-5's, the
+ECO's own SPEF differs only in its date line, and the GDS files differ in
+209 of their 17,307,089 records, all of them dates (BGNLIB, BGNSTR).
+
+Sign-off of the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: ide_tx_eco (block, asap7)
+   PASS  frozen       4 of 4 items passed, 382 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  slack        42 of 42 items passed, 1501 s
+   PASS  ir           2 of 2 items passed, 2223 s
+   PASS  routing      5 of 5 items passed, 3267 s
+   PASS  mutants      2 of 2 items passed, 4528 s
+   PASS  rtl          7 of 7 items passed, 4742 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ide_tx_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+report.json gives ``"release": true``, and each of its 114 figures equals
+se3's but the simulation time of the RTL bench: setup +15.4 ps at SS,
++118.3 ps at TT and +144.5 ps at FF, hold +34.0, +17.8 and +9.6 ps, shift
+setup +618.8 ps at SS, IR 2.40% (16.8 mV), wire capacitance 134.6 pF,
+mutants 28 of 30 and 15 of 20, rtl 7 of 7 items. The rtl check ended last,
+at 4,742 s, with up to 29 GB of swap in use while it read the RTL beside the
+mutants and the own checks.
+
+The own checks of the ECO database, beside that run and after it::
+
+   check-banned       PASS no banned instances (0 of 256,123)
+   check-eco-changes  macros 9 frozen, 0 changed; pins 117 frozen, 0 changed
+                      change     banned   rest
+                      added        4040      8
+                      removed      2020      0
+                      resized      5825     30
+                      moved           0      0
+                      touched     11885     38   of 110102 standard cells
+                      PASS no macro or pin moved, 0.03% touched beyond the
+                      banned replacements, limit 6.0%
+   check-vt           PASS SLVT share 8.0%, limit 35.0%
+   scan-shift         9 passed, 0 failed (8 chains, all 8250 scan flops)
+   floorplan          check_floorplan: 0 failures
+   power              gate-level workload tx_busy_pct 100.00
+                      PASS standard-cell idle power 11.95% of the workload
+                      (6.431 of 53.811 mW), at most 15%
+   clock-check        16 passed, 0 failed
+                      func slow: insertion 302.1 ps, skew 72.7 ps (target 60 ps missed)
+                      func fast: insertion 198.0 ps, skew 48.6 ps
+
+``make signoff`` ended at 05:39:13 with status 0, after 4 h 43 min. With
+the 2 h 34 min of rel-1's flow, a whole ``make signoff`` takes about
+7 h 17 min on this machine at the speed of these runs.
+
+What is open
+------------
+
+- The release ran in two parts. rel-1 ended after the frozen block's own
+  checks, and rel-2 took up the same clone and build folder, at a commit
+  that changed only records, and ran the command again. A single
+  ``make signoff`` from an empty build folder would take about 7 h 17 min,
+  longer than the window in which a run on this machine can be kept.
+- The flow's stages ran about 25% slower in rel-1 than in the third pass,
+  and the ECO's detailed route about 25% slower in rel-2 than in eco-5, with
+  the same threads and the same results; the cause was not found.
+- The round over kept wires (repair_stage in the pending list) is still
+  open. The release's ECO routes every signal net again.

@@ -550,3 +550,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,558
      -
      - release.rst
+   * - rel-2
+     - release run's second part in rel-1's clone and build: flow up to date; frozen block SIGNOFF PASS again (30 passed); ECO database equal to eco-5 by md5, SIGNOFF PASS with --release (31 passed); every own check of both passed
+     - +15.4 (func)
+     -
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 13,558
+     - 112,130
+     - release.rst

@@ -6,34 +6,34 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 The routed block from the final database of finish-ru4-3, the third routed pass, drawn by `make picture`.
 
-The frozen block is signed off. The release run rel-1 rebuilt it from a clean clone with an empty build folder (commit 3cd1bbd): every database equals that of the third pass (finish-ru4-3) bit for bit, its whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS (30 checks passed), and every own check passed on it. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The late kit update is taken by ECO on that database (eco-5), and the ECO database is signed off too: its whole run with the release bars, se3, ended in SIGNOFF PASS (31 checks passed). Release 1.0 is not made yet: rel-1 held its own rebuild of the ECO to give se3 the machine, so `make signoff` from the clean checkout has run through the frozen block only. signoff/pending lists what is open, and each figure below names its run, recorded in runs/.
+Both databases are signed off, and this is release 1.0. The release run built them with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, in two parts on one build folder. rel-1 rebuilt the frozen block bit for bit (every database equals that of the third pass, finish-ru4-3) and rel-2 went on through the late kit update by ECO, whose database equals eco-5's. The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the ECO database (31 checks passed, rel-2), and every own check passed on both. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. Two items stay open. The ECO's repair round over kept wires does not converge on this block, so the ECO routes every signal net again (repair_stage in signoff/pending), and the clk skew at SS misses its 60 ps build target (72.6 ps, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
-Version: none released (release 1.0 waits for the ECO half of the release run). The frozen block's figures come from rel-1 (commit 3cd1bbd), the ECO database's from eco-5 (commit 39a84bc, whose ECO scripts are those of this commit), se3 and own-eco5, recorded in runs/release.rst and runs/eco_kit_update.rst.
+Version: 1.0. The release run ran at commit 3cd1bbd (rel-1) and at commit 90d3fa6 (rel-2), which differ only in run records. The frozen block's figures come from rel-1, the ECO database's from rel-2 and, for the round-path reserve, from own-eco5 on eco-5, which is the same database. They are recorded in runs/release.rst and runs/eco_kit_update.rst.
 
 ## Targets
 
-The frozen block is finish-ru4-3 on the installed kit. The ECO database is the kit-update ECO of it (eco-5), judged on the updated kit. Timing is extracted, at SS with 5% OCV unless a corner is named.
+The frozen block is finish-ru4-3 on the installed kit. The ECO database is the kit-update ECO of it (eco-5, made again in rel-2), judged on the updated kit. Timing is extracted, at SS with 5% OCV unless a corner is named.
 
 | target | limit | frozen block | run | ECO database | run |
 |---|---|---|---|---|---|
-| clock at SS, func | 1.0 GHz, no setup violation | +46.4 ps (TT +119.4, FF +145.2) | rel-1 | +15.4 ps (TT +118.3, FF +144.5) | se3 |
-| hold, func and shift | no violation | +32.5 ps SS, +14.7 ps TT, +4.2 ps FF | rel-1 | +34.0 ps SS, +17.8 ps TT, +9.6 ps FF | se3 |
-| shift mode setup | no violation | +623.1 ps (10 ns) | rel-1 | +618.8 ps (10 ns) | se3 |
-| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items) | rel-1 | met (13 of 13 items, worst slew 318.6 ps) | se3 |
-| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-1 bench, rel-1 own checks | 100.00 RTL (3-DW 100.00), 100.00 gate level | se3 bench, own-eco5 |
-| first ciphertext | at most 36 cycles | 31 | rel-1 bench | 31 (same RTL, gatesim passes) | se3 |
-| SLVT share | at most 35% of cells | 13.8% | own check, rel-1 | 8.0% | own check, own-eco5 |
-| clk insertion delay | at most 350 ps (build target 320) | 298.7 ps SS, 194.6 ps FF | own check, rel-1 | 302.1 ps SS, 198.0 ps FF | own check, own-eco5 |
-| clk skew | at most 80 ps (build target 60) | 72.6 ps SS (build target missed), 47.2 ps FF | own check, rel-1 | 72.7 ps SS (build target missed), 48.6 ps FF | own check, own-eco5 |
+| clock at SS, func | 1.0 GHz, no setup violation | +46.4 ps (TT +119.4, FF +145.2) | rel-1 | +15.4 ps (TT +118.3, FF +144.5) | rel-2 |
+| hold, func and shift | no violation | +32.5 ps SS, +14.7 ps TT, +4.2 ps FF | rel-1 | +34.0 ps SS, +17.8 ps TT, +9.6 ps FF | rel-2 |
+| shift mode setup | no violation | +623.1 ps (10 ns) | rel-1 | +618.8 ps (10 ns) | rel-2 |
+| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items) | rel-1 | met (13 of 13 items, worst slew 318.6 ps) | rel-2 |
+| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-1 bench, rel-1 own checks | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-2 bench, rel-2 own checks |
+| first ciphertext | at most 36 cycles | 31 | rel-1 bench | 31 (same RTL, gatesim passes) | rel-2 |
+| SLVT share | at most 35% of cells | 13.8% | own check, rel-1 | 8.0% | own check, rel-2 |
+| clk insertion delay | at most 350 ps (build target 320) | 298.7 ps SS, 194.6 ps FF | own check, rel-1 | 302.1 ps SS, 198.0 ps FF | own check, rel-2 |
+| clk skew | at most 80 ps (build target 60) | 72.6 ps SS (build target missed), 47.2 ps FF | own check, rel-1 | 72.7 ps SS (build target missed), 48.6 ps FF | own check, rel-2 |
 | setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +73.3 ps and +192.9 ps | own check, rel-1 | spent by the update, not judged (+17.5 ps and +172.0 ps) | own check, own-eco5 |
-| standard-cell idle power | at most 15% of full load | 12.17% (6.47 of 53.14 mW) | own check, rel-1 | 11.95% (6.43 of 53.81 mW) | own check, own-eco5 |
-| static IR drop | 3% per rail | 1.94% VDD, 2.36% VSS | rel-1 | 1.96% VDD, 2.40% VSS | se3 |
-| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | rel-1 | passed (DRC on 85 of 425 windows) | se3 |
-| RTL against the final netlist | proved | 7 of 7 items (7,935 of 8,381 registers proved, the rest by 64 random runs) | rel-1 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se3 |
-| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | rel-1 | 98.98% and 97.32% | se3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | rel-1 | 28 of 30, 15 of 20 | se3 |
-| banned cells after the update | none | 7,845 instances (before the ECO) | eco-5 | 0 (7,845 replaced) | own check, own-eco5 |
-| cells touched beyond the banned replacements | at most 6% | | | 0.03% (38 cells) | own check, own-eco5 |
+| standard-cell idle power | at most 15% of full load | 12.17% (6.47 of 53.14 mW) | own check, rel-1 | 11.95% (6.43 of 53.81 mW) | own check, rel-2 |
+| static IR drop | 3% per rail | 1.94% VDD, 2.36% VSS | rel-1 | 1.96% VDD, 2.40% VSS | rel-2 |
+| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | rel-1 | passed (DRC on 85 of 425 windows) | rel-2 |
+| RTL against the final netlist | proved | 7 of 7 items (7,935 of 8,381 registers proved, the rest by 64 random runs) | rel-1 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | rel-2 |
+| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | rel-1 | 98.98% and 97.32% | rel-2 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | rel-1 | 28 of 30, 15 of 20 | rel-2 |
+| banned cells after the update | none | 7,845 instances (before the ECO) | eco-5 | 0 (7,845 replaced) | own check, rel-2 |
+| cells touched beyond the banned replacements | at most 6% | | | 0.03% (38 cells) | own check, rel-2 |
 | size | about 50,000 placed cells (first estimate) | 110,102 standard cells without fill and taps | finish-ru4-3 | 112,130 standard cells without fill and taps | eco-5 |
 
 The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. Every figure that rests on the fakeram views is an estimate, because those views are typical only.
@@ -68,7 +68,7 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
 | `make cts`, `make groute`, `make route`, `make finish` | the later stages, finish ending in the GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); about 6 h 30 min from an empty build on 15 cores |
+| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); about 7 h 20 min from an empty build on 15 cores (2 h 34 min of flow in rel-1, 4 h 43 min in rel-2) |
 | `make handoff` | from the ECO database (`HANDOFF_DB=base` for the frozen block): GDS, final netlist, SDC by mode and corner with the budgets as numbers, abstract LEF, Liberty and SPEF per corner, and the ECO scripts, under build/handoff |
 | `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
 | `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
