@@ -355,6 +355,17 @@ The own checks of the ECO database, beside that run and after it::
 the 2 h 34 min of rel-1's flow, a whole ``make signoff`` takes about
 7 h 17 min on this machine at the speed of these runs.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` then wrote the views of the release's ECO database under
+``build/handoff`` (591 MB, exit status 0, 11 min 32 s): GDS, final netlist,
+abstract LEF, SDC by mode and corner, Liberty and SPEF per corner from
+rel-2's sign-off parasitics, and the ECO scripts. Each corner's Liberty was
+written in an OpenROAD session of its own. The clock-to-output of dl_valid
+in the first table entry is 451.1 ps in the slow view and 272.6 ps in the
+fast one, so the fast view does not carry the slow corner's delays.
+
 What is open
 ------------
 
