@@ -138,8 +138,8 @@ handoff: $(if $(filter eco,$(HANDOFF_DB)),eco-kit,finish)
 # The four parts share nothing, so they run side by side. The mutants of
 # signoff-function take the longest, and the flow runs beside them.
 ci:
-	$(MAKE) -j4 --output-sync=target check-model xcheck signoff-function ci-flow
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) -j4 --output-sync=target check-model xcheck check-eco-wires-faults signoff-function ci-flow
+	@echo "ci: 5 passed, 0 failed"
 
 # kit update taken by ECO on the frozen database
 ECO_KIT = build/eco/kit
@@ -149,7 +149,14 @@ FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 BANNED_ODB = $(if $(filter command line environment,$(origin ODB)),$(ODB),$(ECO_ODB))
 ECO_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: kit-update check-banned check-eco-changes check-eco-changes-faults eco-checks
+.PHONY: kit-update check-banned check-eco-changes check-eco-changes-faults eco-checks check-eco-wires \
+  check-eco-wires-faults
+
+FROZEN_DEF = $(FLOW_RESULTS)/6_final.def
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_WIRE_RC = $(PYTHON) eco/def_wires.py wire-rc --frozen $(FROZEN_DEF) \
+  --platform-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --updated-rc $(ECO_KIT)/setRC_updated.tcl \
+  --out $(ECO_KIT)/wire_rc_updated.tcl
 
 kit-update:
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
@@ -179,7 +186,44 @@ check-eco-changes-faults: kit-update
 	done
 	@echo "check-eco-changes-faults: 4 passed, 0 failed"
 
-eco-checks: check-banned check-eco-changes
+# The signal nets of the ECO database against the frozen final DEF: every
+# net whose cells and pins are unchanged keeps its wires.
+check-eco-wires:
+	mkdir -p build/eco/reports
+	$(PYTHON) eco/def_wires.py compare --frozen $(FROZEN_DEF) --eco $(ECO_DEF) \
+	  --list-own build/eco/reports/rewired_own_choice.txt
+
+# The comparison passes on a Vt twin in place and a moved cell, and must
+# fail on a net rewired although its cells and pins are unchanged.
+check-eco-wires-faults:
+	$(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_good.def
+	if $(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_bad.def; then \
+	  echo "check-eco-wires: a rewired net was not found"; exit 1; fi
+	@echo "check-eco-wires-faults: 2 passed, 0 failed"
+
+# The router over kept wires on the platform's small example design, routed
+# by the stock flow under build/study: the kept wires as the router reads
+# them, with and without their non-default rule; the nets that a Vt swap
+# inside the incremental global route loses; and the ECO's route on Vt swaps
+# and resized cells, compared with the block's own DEF.
+STUDY = build/study
+STUDY_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(CURDIR)/$(STUDY) NUM_CORES=4
+STUDY_DB = $(STUDY)/results/asap7/gcd/base/6_final
+STUDY_RUN = STUDY_IN=$(STUDY_DB).odb openroad -no_init -no_splash -exit eco/kept_wire_study.tcl
+
+.PHONY: kept-wire-study
+kept-wire-study:
+	mkdir -p $(STUDY)
+	[ -f $(STUDY_DB).def ] || $(STUDY_FLOW) > $(STUDY)/flow.log 2>&1
+	set -o pipefail; STUDY_CASE=readback STUDY_OUT=$(STUDY)/readback_keep $(STUDY_RUN) | tee $(STUDY)/readback_keep.log | grep '^study:'
+	set -o pipefail; STUDY_CASE=readback STUDY_NDR=off STUDY_OUT=$(STUDY)/readback_off $(STUDY_RUN) | tee $(STUDY)/readback_off.log | grep '^study:'
+	set -o pipefail; STUDY_CASE=vtswap STUDY_OUT=$(STUDY)/vtswap $(STUDY_RUN) | tee $(STUDY)/vtswap.log | grep '^study:'
+	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round $(STUDY_RUN) | tee $(STUDY)/round.log | grep '^eco:\|^study:'
+	$(PYTHON) eco/drc_summary.py $(STUDY)/readback_keep.drc.rpt
+	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def
+
+eco-checks: check-banned check-eco-changes check-eco-wires
 	$(MAKE) check-vt ODB=$(ECO_ODB)
 
 # The kit-update ECO on the frozen database, written as FLOW_VARIANT eco and
@@ -187,7 +231,7 @@ eco-checks: check-banned check-eco-changes
 # block or a script of the ECO changes.
 .PHONY: eco-kit eco-kit-trial eco-own-checks
 
-STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl flow/eco_route.tcl \
+STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl flow/eco_route.tcl eco/def_wires.py \
   flow/hooks/final_report.tcl
 $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
 
@@ -195,8 +239,9 @@ eco-kit: $(FLOW_STAMPS)/ecokit.done
 
 $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
+	$(ECO_WIRE_RC)
 	mkdir -p build/eco/reports
-	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) ECO_ROUTE=all FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/kit_eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
@@ -206,6 +251,7 @@ $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 
 # edits and repair only, with an unrouted database under build/eco/trial
 eco-kit-trial: kit-update
+	$(ECO_WIRE_RC)
 	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_SKIP_ROUTE=1 ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/trial/kit_eco.log
 
@@ -219,7 +265,7 @@ ECO_SPEF_FAST = $(ECO_SIGNOFF_OUT)/parasitics/FF.spef
 # run that writes the parasitics it reads.
 ECO_CLOCK_CHECK ?= 1
 
-eco-own-checks: check-banned check-eco-changes
+eco-own-checks: check-banned check-eco-changes check-eco-wires
 	$(MAKE) -k check-vt scan-shift $(if $(filter 1,$(ECO_CLOCK_CHECK)),clock-check) floorplan-check power ODB=$(ECO_ODB) \
 	  SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  POWER_BUILD=build/power-eco

@@ -58,9 +58,9 @@ foreach name [dict keys $rewired] {
 }
 
 # With ECO_ROUTE=all every signal net is routed again from the guides of
-# the incremental global route. On this block the detailed router did not
-# converge over kept wires (2.36 M violations after its first iteration with
-# 10,903 nets rewired), while a route of the whole block converges.
+# the incremental global route (the whole-block route of release 1.0).
+# Without it, the nets of new, resized and moved cells are routed and every
+# other net keeps its wires.
 set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
 if {$route_all} {
   foreach net [$block getNets] {
@@ -69,34 +69,138 @@ if {$route_all} {
     }
   }
 }
-set routed 0
+
+# The incremental global route takes the wires off every net it holds as
+# changed, and a Vt swap in place (swapMaster) counts as a change, so the
+# nets of the swapped cells would be routed again although their pins did
+# not move. Their wires are copied to wires of no net first and put back.
+proc eco_copy_wire {net} {
+  set copy [odb::dbWire_create [$net getBlock]]
+  $copy append [$net getWire]
+  return $copy
+}
+# the shapes of a wire, layer and box each, in order
+proc eco_wire_shapes {wire} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $itr begin $wire
+  set out {}
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      lappend out [list [[$pshape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $out]
+}
+set saved [dict create]
+set kept_before [dict create]
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set kept_before [$net getName] 1
   }
 }
+if {!$route_all} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_before $name]} {
+      continue
+    }
+    lassign [dict get $eco_before $name] master x y
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+          && ![dict exists $saved [$net getName]]} {
+        dict set saved [$net getName] [eco_copy_wire $net]
+      }
+    }
+  }
+}
+set routed [dict size $kept_before]
 puts "eco: $changed instances new, moved or resized ($flavours of them Vt swaps in place), [dict size $rewired] nets rewired, $routed nets keep their wires"
 global_route -end_incremental
 
-# The incremental global route leaves a guide on every net, and the detailed
-# router routes every net that has one, over the wires it keeps. Only the
-# rewired nets keep their guides.
-set unguided 0
-foreach net [$block getNets] {
-  if {!$route_all && [$net getWire] ne "NULL" && ![dict exists $rewired [$net getName]]} {
-    $net clearGuides
-    incr unguided
+set restored 0
+dict for {name copy} $saved {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    $copy attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $copy
   }
 }
-puts "eco: guides taken off $unguided routed nets"
+set lost {}
+dict for {name -} $kept_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend lost $name
+  }
+}
+puts "eco: wires of [dict size $saved] nets of Vt swaps saved, $restored put back after the global route, [llength $lost] other nets lost their wires there"
+
+# The incremental global route leaves a guide on every net, and the detailed
+# router routes every net that has one. Only nets without wires keep their
+# guides.
+set unguided 0
+set ndr_nets {}
+foreach net [$block getNets] {
+  if {!$route_all && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr unguided
+    # The router reads the vias of a net with a non-default rule without
+    # their taper, so every pin via of a kept clock net is checked with the
+    # rule's double spacing against its own pin and the cell, and the router
+    # cannot mend a net without guides. The rule is taken off the kept nets
+    # for the route and their wires are put back as they were after it.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend ndr_nets [list $net [$net getNonDefaultRule] [eco_copy_wire $net]]
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+puts "eco: guides taken off $unguided routed nets, non-default rule taken off [llength $ndr_nets] of them for the route"
 
 # the flow's own detailed route
-if {$route_all || [dict size $rewired] > 0} {
-  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+set end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 64}]
+set drc_step [expr {[info exists ::env(ECO_DRC_STEP)] ? $::env(ECO_DRC_STEP) : 5}]
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  puts "eco: detailed route of $unrouted nets, to iteration $end_iter"
+  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $end_iter -verbose 1 -drc_report_iter_step $drc_step
   puts "eco: [detailed_route_num_drvs] violations after detailed route"
 } else {
   puts "eco: nothing changed, no detailed route"
 }
+
+# the kept clock nets as they were, with their rule
+set mismatch 0
+foreach item $ndr_nets {
+  lassign $item net rule copy
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [eco_wire_shapes $wire] ne [eco_wire_shapes $copy]} {
+    incr mismatch
+    puts "eco: kept net [$net getName] changed in the detailed route"
+  }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $copy attach $net
+  $net setNonDefaultRule $rule
+}
+if {$mismatch > 0} {
+  error "eco: $mismatch kept nets with a non-default rule were changed by the detailed route"
+}
+puts "eco: [llength $ndr_nets] kept nets given back their wires and non-default rule"
 
 # fill
 set fillers {}

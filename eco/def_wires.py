@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+"""Wires of the signal nets of two DEF files of one block.
+
+compare: sorts every signal net of the ECO's DEF against the frozen DEF into
+  kept (its routing statements are the same, as a set) or rewired, and gives
+  the cause of each rewired net: a new net, its pins changed, a cell on it
+  moved or changed its pin layout, or none of these (the router's own choice).
+  A Vt twin in place (the same cell name but for the _L, _R or _SL suffix) has
+  the same pin layout, so it is no cause. Exit status 1 when a net whose cells
+  and pins are unchanged was rewired, unless --allow-rewired says how many may
+  be.
+
+wire-rc: writes set_wire_rc commands whose capacitance is the platform's wire
+  capacitance scaled by the change of the per-layer capacitance, weighted by
+  the length of wire on each layer in the DEF (signal and clock nets apart).
+
+Only the NETS section is read (SPECIALNETS are the supply grid).
+"""
+
+import argparse
+import collections
+import gzip
+import re
+import sys
+
+VT = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
+def fail(message):
+    print(f"def_wires: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def sections(path):
+    """Return (units, components text, nets text) of a DEF file."""
+    units = None
+    comps, nets = [], []
+    where = None
+    with open_text(path) as handle:
+        for line in handle:
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if where is None:
+                if word == "UNITS":
+                    units = int(line.split()[3])
+                elif word == "COMPONENTS":
+                    where = comps
+                elif word == "NETS":
+                    where = nets
+                continue
+            if word == "END":
+                where = None
+                continue
+            where.append(line)
+    if units is None:
+        fail(f"{path}: no UNITS line")
+    if not comps:
+        fail(f"{path}: no COMPONENTS section")
+    if not nets:
+        fail(f"{path}: no NETS section")
+    return units, "".join(comps), "".join(nets)
+
+
+def components(text, path):
+    result = {}
+    for statement in text.split(";"):
+        tokens = statement.split()
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 3:
+            fail(f"{path}: component statement not understood: {statement.strip()[:80]}")
+        name, master = tokens[1], tokens[2]
+        place = None
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED", "COVER"):
+                place = (tokens[index + 2], tokens[index + 3], tokens[index + 5])
+        result[name] = (master, place)
+    return result
+
+
+def expand(statement, path, net):
+    """Normalize one routing statement: '*' coordinates are filled in."""
+    out = []
+    last = None
+    index = 0
+    tokens = statement
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            close = tokens.index(")", index)
+            point = tokens[index + 1:close]
+            if len(point) < 2:
+                fail(f"{path}: net {net}: point not understood: {' '.join(tokens)}")
+            if out and out[-1] == "RECT":
+                out.append("(" + " ".join(point) + ")")
+            else:
+                x = last[0] if point[0] == "*" and last else point[0]
+                y = last[1] if point[1] == "*" and last else point[1]
+                if "*" in (x, y):
+                    fail(f"{path}: net {net}: '*' without a point before it")
+                last = (x, y)
+                out.append("(" + " ".join([x, y] + point[2:]) + ")")
+            index = close + 1
+            continue
+        out.append(token)
+        index += 1
+    return " ".join(out)
+
+
+def segments(shape):
+    """Layer and length (DEF units) of the wire segments of a statement."""
+    tokens = shape.split()
+    if not tokens:
+        return None, 0
+    layer = tokens[0]
+    points = [tuple(int(v) for v in t.strip("()").split()[:2])
+              for t in re.findall(r"\([^)]*\)", shape)]
+    if "RECT" in tokens or "VIRTUAL" in tokens:
+        return layer, 0
+    length = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        length += abs(x1 - x0) + abs(y1 - y0)
+    return layer, length
+
+
+def nets(text, path):
+    result = {}
+    for statement in text.split(";"):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 2:
+            fail(f"{path}: net statement not understood: {statement.strip()[:80]}")
+        name = tokens[1]
+        index = 2
+        pins = []
+        while index < len(tokens) and tokens[index] == "(":
+            close = tokens.index(")", index)
+            pins.append(" ".join(tokens[index + 1:close]))
+            index = close + 1
+        use = "SIGNAL"
+        routes = []
+        current = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "+":
+                key = tokens[index + 1] if index + 1 < len(tokens) else ""
+                if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    current = []
+                    routes.append(current)
+                    index += 2
+                    continue
+                current = None
+                if key == "USE":
+                    use = tokens[index + 2]
+                index += 2
+                continue
+            if token == "NEW" and current is not None:
+                current = []
+                routes.append(current)
+                index += 1
+                continue
+            if current is not None:
+                current.append(token)
+            index += 1
+        shapes = sorted(expand(route, path, name) for route in routes if route)
+        result[name] = (tuple(sorted(pins)), use, shapes)
+    return result
+
+
+def read(path):
+    units, comp_text, net_text = sections(path)
+    return units, components(comp_text, path), nets(net_text, path)
+
+
+def base(master):
+    return VT.sub("", master)
+
+
+def compare(args):
+    units_a, comps_a, nets_a = read(args.frozen)
+    units_b, comps_b, nets_b = read(args.eco)
+    if units_a != units_b:
+        fail(f"DEF units differ: {units_a} and {units_b}")
+    changed_cells = {}
+    for name, (master, place) in comps_b.items():
+        if FILL.match(master):
+            continue
+        if name not in comps_a:
+            changed_cells[name] = "new cell"
+            continue
+        master_a, place_a = comps_a[name]
+        if place != place_a:
+            changed_cells[name] = "cell moved"
+        elif base(master) != base(master_a):
+            changed_cells[name] = "cell resized"
+    counts = collections.Counter()
+    kept_with_cause = collections.Counter()
+    own = []
+    for name, (pins, use, shapes) in sorted(nets_b.items()):
+        if use in ("POWER", "GROUND"):
+            continue
+        if not shapes and len(pins) < 2:
+            counts["no wire (fewer than two pins)"] += 1
+            continue
+        if name not in nets_a:
+            cause = "new net"
+        else:
+            pins_a, _, shapes_a = nets_a[name]
+            if pins != pins_a:
+                cause = "pins changed"
+            else:
+                causes = sorted({changed_cells[pin.split()[0]] for pin in pins
+                                 if pin.split()[0] in changed_cells})
+                cause = causes[0] if causes else None
+            if shapes == shapes_a:
+                counts["kept"] += 1
+                if cause:
+                    kept_with_cause[cause] += 1
+                continue
+        if cause is None:
+            cause = "router's own choice"
+            own.append(name)
+        counts[f"rewired: {cause}"] += 1
+    removed = [n for n, (_, use, _) in nets_a.items() if n not in nets_b and use not in ("POWER", "GROUND")]
+    print(f"signal nets in the ECO DEF: {sum(counts.values())}")
+    for key in sorted(counts):
+        print(f"  {key}: {counts[key]}")
+    for key in sorted(kept_with_cause):
+        print(f"  kept although {key}: {kept_with_cause[key]}")
+    print(f"  removed nets (in the frozen DEF only): {len(removed)}")
+    print(f"cells changed (not Vt twins in place): " + ", ".join(
+        f"{k} {v}" for k, v in sorted(collections.Counter(changed_cells.values()).items())))
+    if args.list_own:
+        with open(args.list_own, "w") as handle:
+            handle.write("".join(f"{n}\n" for n in own))
+    allowed = args.allow_rewired
+    if len(own) > allowed:
+        print(f"def_wires: FAIL, {len(own)} nets whose cells and pins are unchanged were rewired "
+              f"(allowed {allowed})")
+        return 1
+    print(f"def_wires: PASS, {len(own)} nets whose cells and pins are unchanged were rewired "
+          f"(allowed {allowed})")
+    return 0
+
+
+RC = re.compile(r"^set_layer_rc\s+-layer\s+(M\d+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+WIRE = re.compile(r"^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+
+
+def read_rc(path):
+    layers, wires = {}, {}
+    with open(path) as handle:
+        for line in handle:
+            match = RC.match(line)
+            if match:
+                layers[match.group(1)] = float(match.group(3))
+            match = WIRE.match(line)
+            if match:
+                wires[match.group(1)] = (match.group(2), float(match.group(3)))
+    if not layers or set(wires) != {"signal", "clock"}:
+        fail(f"{path}: set_layer_rc or set_wire_rc -signal/-clock lines missing")
+    return layers, wires
+
+
+def wire_rc(args):
+    _, _, nets_a = read(args.frozen)
+    lengths = {"signal": collections.Counter(), "clock": collections.Counter()}
+    for name, (pins, use, shapes) in nets_a.items():
+        kind = "clock" if use == "CLOCK" else "signal"
+        if use in ("POWER", "GROUND"):
+            continue
+        for shape in shapes:
+            layer, length = segments(shape)
+            if length:
+                lengths[kind][layer] += length
+    before, wires = read_rc(args.platform_rc)
+    after, _ = read_rc(args.updated_rc)
+    lines = [f"# Generated by eco/def_wires.py wire-rc from {args.frozen}: the platform's",
+             "# wire capacitance scaled by the change of each layer's capacitance, weighted",
+             "# by the length of wire on the layer in the frozen route. Do not edit."]
+    for kind in ("signal", "clock"):
+        total = sum(lengths[kind].values())
+        if total == 0:
+            fail(f"{args.frozen}: no {kind} wire")
+        missing = [layer for layer in lengths[kind] if layer not in before or layer not in after]
+        if missing:
+            fail(f"no set_layer_rc for {' '.join(missing)}")
+        old = sum(length * before[layer] for layer, length in lengths[kind].items())
+        new = sum(length * after[layer] for layer, length in lengths[kind].items())
+        factor = new / old
+        resistance, capacitance = wires[kind]
+        share = ", ".join(f"{layer} {100.0 * length / total:.1f}%"
+                          for layer, length in sorted(lengths[kind].items()))
+        lines.append(f"# {kind}: wire on {share}; capacitance factor {factor:.5f}")
+        lines.append(f"set_wire_rc -{kind} -resistance {resistance} -capacitance {capacitance * factor:.6E}")
+        print(lines[-2][2:])
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    sub = parser.add_subparsers(dest="command", required=True)
+    one = sub.add_parser("compare")
+    one.add_argument("--frozen", required=True)
+    one.add_argument("--eco", required=True)
+    one.add_argument("--allow-rewired", type=int, default=0)
+    one.add_argument("--list-own", help="file for the names of the nets the router rewired by its own choice")
+    two = sub.add_parser("wire-rc")
+    two.add_argument("--frozen", required=True)
+    two.add_argument("--platform-rc", required=True)
+    two.add_argument("--updated-rc", required=True)
+    two.add_argument("--out", required=True)
+    args = parser.parse_args()
+    return compare(args) if args.command == "compare" else wire_rc(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

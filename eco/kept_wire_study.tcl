@@ -1,0 +1,101 @@
+# The router over kept wires, studied on a small routed block (the platform's
+# example design, built by `make kept-wire-study`). One case a session:
+#   STUDY_CASE=readback  no edit, guides off every net but one: the router
+#                        checks the kept wires as it reads them. STUDY_NDR=off
+#                        takes the non-default rule off the kept nets first.
+#   STUDY_CASE=vtswap    Vt twins swapped in place inside the incremental
+#                        global route: nets that lose their wires at its end.
+#   STUDY_CASE=round     Vt swaps and resized cells, then the ECO's own route
+#                        (flow/eco_route.tcl), into STUDY_OUT.odb and .def.
+# Each case ends with a line 'study: <case> ...' that the Makefile reads.
+
+proc study_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set case [study_setting STUDY_CASE round]
+set out [study_setting STUDY_OUT build/study/$case]
+read_db $::env(STUDY_IN)
+read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set_thread_count [study_setting STUDY_THREADS 4]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::env(ECO_OUT) [file normalize $out]
+
+set eco_before [dict create]
+foreach inst [$block getInsts] {
+  dict set eco_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc unwired {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+if {$case eq "readback"} {
+  set ndr 0
+  if {[study_setting STUDY_NDR keep] eq "off"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr
+      }
+    }
+  }
+  # the router needs one net with a guide; the first routed signal net
+  set guided ""
+  foreach net [$block getNets] {
+    if {$guided eq "" && ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0
+        && [$net getNonDefaultRule] eq "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set guided [$net getName]
+      continue
+    }
+    $net clearGuides
+  }
+  detailed_route -output_drc $out.drc.rpt -droute_end_iter 1 -verbose 1
+  puts "study: readback rule [study_setting STUDY_NDR keep] ($ndr nets off), guided net $guided, [detailed_route_num_drvs] violations"
+  exit
+}
+
+global_route -start_incremental
+set swapped 0
+set resized 0
+set sizes {INVx1 INVx2 BUFx2 BUFx3 AND2x2 AND2x4 OR3x1 OR3x2}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    continue
+  }
+  if {$case eq "round" && [regexp {^([A-Z0-9]+x[0-9]+)_ASAP7_75t_R$} $master -> cell]
+      && [dict exists $sizes $cell] && $resized < 10} {
+    $inst swapMaster [$db findMaster [dict get $sizes $cell]_ASAP7_75t_R]
+    incr resized
+  } elseif {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && $swapped < 30} {
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+}
+
+if {$case eq "vtswap"} {
+  set before [unwired]
+  global_route -end_incremental
+  puts "study: vtswap $swapped cells swapped, [expr {[unwired] - $before}] nets lost their wires in the global route"
+  exit
+}
+
+source [file join [file dirname [info script]] .. flow eco_route.tcl]
+write_db $out.odb
+write_def $out.def
+puts "study: round $swapped swapped, $resized resized, [detailed_route_num_drvs] violations"
