@@ -153,6 +153,7 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
   check-eco-wires-faults
 
 FROZEN_DEF = $(FLOW_RESULTS)/6_final.def
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_WIRE_RC = $(PYTHON) eco/def_wires.py wire-rc --frozen $(FROZEN_DEF) \
   --platform-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --updated-rc $(ECO_KIT)/setRC_updated.tcl \
@@ -192,14 +193,21 @@ check-eco-wires:
 	mkdir -p build/eco/reports
 	$(PYTHON) eco/def_wires.py compare --frozen $(FROZEN_DEF) --eco $(ECO_DEF) \
 	  --list-own build/eco/reports/rewired_own_choice.txt
+	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(FROZEN_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF)
 
 # The comparison passes on a Vt twin in place and a moved cell, and must
-# fail on a net rewired although its cells and pins are unchanged.
+# fail on a net rewired although its cells and pins are unchanged; the
+# spacing check passes on a new wire at twice the clock rule's spacing and
+# must fail on one at the layer's own spacing.
 check-eco-wires-faults:
 	$(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_good.def
 	if $(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_bad.def; then \
 	  echo "check-eco-wires: a rewired net was not found"; exit 1; fi
-	@echo "check-eco-wires-faults: 2 passed, 0 failed"
+	$(PYTHON) eco/def_wires.py ndr-spacing --frozen tests/def_wires/frozen_ndr.def --eco tests/def_wires/eco_ndr_good.def \
+	  --tech-lef $(TECH_LEF)
+	if $(PYTHON) eco/def_wires.py ndr-spacing --frozen tests/def_wires/frozen_ndr.def --eco tests/def_wires/eco_ndr_bad.def \
+	  --tech-lef $(TECH_LEF); then echo "check-eco-wires: a wire within the clock rule's spacing was not found"; exit 1; fi
+	@echo "check-eco-wires-faults: 4 passed, 0 failed"
 
 # The router over kept wires on the platform's small example design, routed
 # by the stock flow under build/study: the kept wires as the router reads
@@ -221,7 +229,9 @@ kept-wire-study:
 	set -o pipefail; STUDY_CASE=vtswap STUDY_OUT=$(STUDY)/vtswap $(STUDY_RUN) | tee $(STUDY)/vtswap.log | grep '^study:'
 	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round $(STUDY_RUN) | tee $(STUDY)/round.log | grep '^eco:\|^study:'
 	$(PYTHON) eco/drc_summary.py $(STUDY)/readback_keep.drc.rpt
+	set -o pipefail; STUDY_CASE=readback STUDY_NDR=M1 STUDY_OUT=$(STUDY)/readback_m1 $(STUDY_RUN) | tee $(STUDY)/readback_m1.log | grep '^study:'
 	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def
+	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(STUDY_DB).def --eco $(STUDY)/round.def --tech-lef $(TECH_LEF)
 
 eco-checks: check-banned check-eco-changes check-eco-wires
 	$(MAKE) check-vt ODB=$(ECO_ODB)

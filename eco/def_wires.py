@@ -10,6 +10,11 @@ compare: sorts every signal net of the ECO's DEF against the frozen DEF into
   and pins are unchanged was rewired, unless --allow-rewired says how many may
   be.
 
+ndr-spacing: the wire segments of every rewired or new net against those of
+  the kept nets with a non-default rule, which the ECO's route checks with
+  the default spacing only (flow/eco_route.tcl): a segment nearer than the
+  rule's spacing on the same layer fails. Vias are not checked.
+
 wire-rc: writes set_wire_rc commands whose capacitance is the platform's wire
   capacitance scaled by the change of the per-layer capacitance, weighted by
   the length of wire on each layer in the DEF (signal and clock nets apart).
@@ -41,7 +46,7 @@ def open_text(path):
 def sections(path):
     """Return (units, components text, nets text) of a DEF file."""
     units = None
-    comps, nets = [], []
+    comps, nets, ndrs = [], [], []
     where = None
     with open_text(path) as handle:
         for line in handle:
@@ -53,6 +58,8 @@ def sections(path):
                     where = comps
                 elif word == "NETS":
                     where = nets
+                elif word == "NONDEFAULTRULES":
+                    where = ndrs
                 continue
             if word == "END":
                 where = None
@@ -64,7 +71,30 @@ def sections(path):
         fail(f"{path}: no COMPONENTS section")
     if not nets:
         fail(f"{path}: no NETS section")
+    NDR_TEXT[path] = "".join(ndrs)
     return units, "".join(comps), "".join(nets)
+
+
+NDR_TEXT = {}
+
+
+def nondefault_rules(path):
+    """rule -> layer -> (width, spacing) in DEF units."""
+    rules = {}
+    for statement in NDR_TEXT.get(path, "").split(";"):
+        tokens = statement.split()
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 2:
+            fail(f"{path}: non-default rule not understood: {statement.strip()[:80]}")
+        current = rules.setdefault(tokens[1], {})
+        for group in " ".join(tokens[2:]).split("+"):
+            words = group.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                values = dict(zip(words[2::2], words[3::2]))
+                if "WIDTH" in values and "SPACING" in values:
+                    current[words[1]] = (int(values["WIDTH"]), int(values["SPACING"]))
+    return rules
 
 
 def components(text, path):
@@ -145,6 +175,7 @@ def nets(text, path):
             pins.append(" ".join(tokens[index + 1:close]))
             index = close + 1
         use = "SIGNAL"
+        rule = None
         routes = []
         current = None
         while index < len(tokens):
@@ -159,6 +190,8 @@ def nets(text, path):
                 current = None
                 if key == "USE":
                     use = tokens[index + 2]
+                elif key == "NONDEFAULTRULE":
+                    rule = tokens[index + 2]
                 index += 2
                 continue
             if token == "NEW" and current is not None:
@@ -171,7 +204,12 @@ def nets(text, path):
             index += 1
         shapes = sorted(expand(route, path, name) for route in routes if route)
         result[name] = (tuple(sorted(pins)), use, shapes)
+        if rule:
+            RULES_OF[(path, name)] = rule
     return result
+
+
+RULES_OF = {}
 
 
 def read(path):
@@ -250,6 +288,106 @@ def compare(args):
     return 0
 
 
+def lef_widths(path, units):
+    """Default width of each routing layer of a technology LEF, DEF units."""
+    widths = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                layer = None
+            elif layer and len(words) >= 2 and words[0] == "WIDTH" and layer not in widths:
+                widths[layer] = round(float(words[1]) * units)
+    if not widths:
+        fail(f"{path}: no layer widths")
+    return widths
+
+
+def rects(shape, width, units_ext=None):
+    """Rectangles of the wire segments of one routing statement."""
+    tokens = shape.split()
+    if not tokens or "RECT" in tokens or "VIRTUAL" in tokens:
+        return []
+    points = []
+    for text in re.findall(r"\(([^)]*)\)", shape):
+        values = [int(v) for v in text.split()]
+        ext = values[2] if len(values) > 2 else width // 2
+        points.append((values[0], values[1], ext))
+    half = width // 2
+    out = []
+    for (x0, y0, e0), (x1, y1, e1) in zip(points, points[1:]):
+        if y0 == y1:
+            lo, hi = (x0 - e0, x1 + e1) if x0 <= x1 else (x1 - e1, x0 + e0)
+            out.append((lo, y0 - half, hi, y0 + half))
+        else:
+            lo, hi = (y0 - e0, y1 + e1) if y0 <= y1 else (y1 - e1, y0 + e0)
+            out.append((x0 - half, lo, x0 + half, hi))
+    return out
+
+
+def ndr_spacing(args):
+    units_a, _, nets_a = read(args.frozen)
+    units, _, nets_b = read(args.eco)
+    rules = nondefault_rules(args.eco)
+    widths = lef_widths(args.tech_lef, units)
+    grid = 2 * units
+    kept_ndr = collections.defaultdict(list)
+    checked = 0
+    for name, (pins, use, shapes) in nets_b.items():
+        rule = RULES_OF.get((args.eco, name))
+        if rule is None or name not in nets_a or nets_a[name][2] != shapes:
+            continue
+        if rule not in rules:
+            fail(f"{args.eco}: net {name} has rule {rule}, which is not defined")
+        checked += 1
+        for shape in shapes:
+            layer = shape.split()[0]
+            if "TAPER" in shape.split() or layer not in rules[rule]:
+                continue
+            width, spacing = rules[rule][layer]
+            for box in rects(shape, width):
+                for gx in range(int((box[0] - spacing) // grid), int((box[2] + spacing) // grid) + 1):
+                    for gy in range(int((box[1] - spacing) // grid), int((box[3] + spacing) // grid) + 1):
+                        kept_ndr[(layer, gx, gy)].append((box, spacing, name))
+    misses = []
+    rewired = 0
+    for name, (pins, use, shapes) in nets_b.items():
+        if use in ("POWER", "GROUND") or (name in nets_a and nets_a[name][2] == shapes):
+            continue
+        rewired += 1
+        rule = RULES_OF.get((args.eco, name))
+        for shape in shapes:
+            layer = shape.split()[0]
+            if layer not in widths:
+                continue
+            width = rules[rule][layer][0] if rule and layer in rules.get(rule, {}) and "TAPER" not in shape.split() else widths[layer]
+            for box in rects(shape, width):
+                seen = set()
+                for gx in range(int(box[0] // grid), int(box[2] // grid) + 1):
+                    for gy in range(int(box[1] // grid), int(box[3] // grid) + 1):
+                        for other, spacing, owner in kept_ndr.get((layer, gx, gy), ()):
+                            if owner == name or (owner, other) in seen:
+                                continue
+                            seen.add((owner, other))
+                            dx = max(0, other[0] - box[2], box[0] - other[2])
+                            dy = max(0, other[1] - box[3], box[1] - other[3])
+                            distance = (dx * dx + dy * dy) ** 0.5
+                            if distance < spacing:
+                                misses.append((distance / units, spacing / units, layer, name, owner))
+    print(f"kept nets with a non-default rule: {checked}; rewired or new nets: {rewired}")
+    for distance, spacing, layer, name, owner in sorted(misses)[:args.top]:
+        print(f"  {layer}: {name} at {distance:.3f} um of {owner} (rule spacing {spacing:.3f} um)")
+    if misses:
+        print(f"def_wires: FAIL, {len(misses)} wire segments of rewired nets nearer to a kept net "
+              f"than its non-default spacing")
+        return 1
+    print("def_wires: PASS, no wire segment of a rewired net nearer to a kept net than its non-default spacing")
+    return 0
+
+
 RC = re.compile(r"^set_layer_rc\s+-layer\s+(M\d+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
 WIRE = re.compile(r"^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
 
@@ -319,8 +457,13 @@ def main():
     two.add_argument("--platform-rc", required=True)
     two.add_argument("--updated-rc", required=True)
     two.add_argument("--out", required=True)
+    three = sub.add_parser("ndr-spacing")
+    three.add_argument("--frozen", required=True)
+    three.add_argument("--eco", required=True)
+    three.add_argument("--tech-lef", required=True)
+    three.add_argument("--top", type=int, default=10)
     args = parser.parse_args()
-    return compare(args) if args.command == "compare" else wire_rc(args)
+    return {"compare": compare, "wire-rc": wire_rc, "ndr-spacing": ndr_spacing}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -2,7 +2,9 @@
 # example design, built by `make kept-wire-study`). One case a session:
 #   STUDY_CASE=readback  no edit, guides off every net but one: the router
 #                        checks the kept wires as it reads them. STUDY_NDR=off
-#                        takes the non-default rule off the kept nets first.
+#                        takes the non-default rule off the kept nets first,
+#                        STUDY_NDR=M1 (a list) gives the rules the layers'
+#                        own spacing on the layers named.
 #   STUDY_CASE=vtswap    Vt twins swapped in place inside the incremental
 #                        global route: nets that lose their wires at its end.
 #   STUDY_CASE=round     Vt swaps and resized cells, then the ECO's own route
@@ -48,6 +50,18 @@ if {$case eq "readback"} {
       if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
         incr ndr
+      }
+    }
+  } elseif {[study_setting STUDY_NDR keep] ne "keep"} {
+    # the rules' spacing set to the layer's own on the layers named
+    foreach rule [$block getNonDefaultRules] {
+      foreach name [split [study_setting STUDY_NDR keep] ,] {
+        set layer [[$db getTech] findLayer $name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+          $layer_rule setSpacing [$layer getSpacing]
+          incr ndr
+        }
       }
     }
   }

@@ -152,18 +152,34 @@ foreach net [$block getNets] {
   if {!$route_all && [$net getWire] ne "NULL"} {
     $net clearGuides
     incr unguided
-    # The router reads the vias of a net with a non-default rule without
-    # their taper, so every pin via of a kept clock net is checked with the
-    # rule's double spacing against its own pin and the cell, and the router
-    # cannot mend a net without guides. The rule is taken off the kept nets
-    # for the route and their wires are put back as they were after it.
     if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend ndr_nets [list $net [$net getNonDefaultRule] [eco_copy_wire $net]]
-      $net setNonDefaultRule NULL
+      lappend ndr_nets [list $net [eco_copy_wire $net]]
     }
   }
 }
-puts "eco: guides taken off $unguided routed nets, non-default rule taken off [llength $ndr_nets] of them for the route"
+# The router reads the pin vias of a net with a non-default rule without
+# their taper, so each is checked with the rule's double spacing on M1
+# against its own pin and the cell, a violation that the router cannot mend
+# on a net without guides, and it writes the vias back without their taper.
+# The rules get the layer's own spacing on M1, which the tapered pin vias had
+# in the frozen route, for the route alone; on the other layers they hold
+# against the new wires. The kept nets with a rule get their wires back as
+# they were after the route.
+set relaxed {}
+set relax_layers [expr {[info exists ::env(ECO_NDR_PIN_LAYERS)] ? $::env(ECO_NDR_PIN_LAYERS) : "M1"}]
+if {!$route_all} {
+  foreach rule [$block getNonDefaultRules] {
+    foreach name $relax_layers {
+      set layer [[$block getTech] findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
+}
+puts "eco: guides taken off $unguided routed nets, [llength $ndr_nets] of them with a non-default rule, its spacing on $relax_layers the layer's own for the route ([llength $relaxed] layer rules)"
 
 # the flow's own detailed route
 set end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 64}]
@@ -182,10 +198,14 @@ if {$unrouted > 0} {
   puts "eco: nothing changed, no detailed route"
 }
 
-# the kept clock nets as they were, with their rule
+# the rules and the kept nets with a rule as they were
+foreach item $relaxed {
+  lassign $item layer_rule spacing
+  $layer_rule setSpacing $spacing
+}
 set mismatch 0
 foreach item $ndr_nets {
-  lassign $item net rule copy
+  lassign $item net copy
   set wire [$net getWire]
   if {$wire eq "NULL" || [eco_wire_shapes $wire] ne [eco_wire_shapes $copy]} {
     incr mismatch
@@ -195,12 +215,11 @@ foreach item $ndr_nets {
     odb::dbWire_destroy $wire
   }
   $copy attach $net
-  $net setNonDefaultRule $rule
 }
 if {$mismatch > 0} {
   error "eco: $mismatch kept nets with a non-default rule were changed by the detailed route"
 }
-puts "eco: [llength $ndr_nets] kept nets given back their wires and non-default rule"
+puts "eco: [llength $ndr_nets] kept nets with a non-default rule given back their wires"
 
 # fill
 set fillers {}
