@@ -42,6 +42,7 @@ def main():
 
     rules = collections.Counter()
     sources = collections.Counter()
+    cross = collections.Counter()
     places = collections.Counter()
     nets = collections.Counter()
     total = 0
@@ -72,7 +73,9 @@ def main():
                         labels.append(kinds.get(key(name), "net?") if kinds else "net")
                     else:
                         labels.append(kind)
-                sources[" + ".join(sorted(labels)) or "(none)"] += 1
+                label = " + ".join(sorted(labels)) or "(none)"
+                sources[label] += 1
+                cross[(label, current["type"], layer)] += 1
                 places[(int(x0 // args.bin), int(y0 // args.bin))] += 1
                 current = None
                 continue
@@ -86,6 +89,9 @@ def main():
     print("by the objects named (net kinds from the route's list):")
     for label, count in sources.most_common():
         print(f"  {count:9d}  {label}")
+    print(f"by the objects named, rule and layer, the {args.top * 2} largest:")
+    for (label, rule, layer), count in cross.most_common(args.top * 2):
+        print(f"  {count:9d}  {label}: {rule} on {layer}")
     print(f"places ({args.bin:g} um bins, {len(places)} bins with violations), the {args.top} with most:")
     for (bx, by), count in places.most_common(args.top):
         print(f"  {count:9d}  x {bx * args.bin:g} to {(bx + 1) * args.bin:g}, y {by * args.bin:g} to {(by + 1) * args.bin:g} um")

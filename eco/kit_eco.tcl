@@ -32,9 +32,12 @@ set db [ord::get_db]
 source $kit/setRC_updated.tcl
 # The repair estimates the nets it changes from Steiner trees with the wire
 # RC of set_wire_rc, which setRC_updated.tcl leaves at the platform's values.
-# wire_rc_updated.tcl (eco/def_wires.py wire-rc) scales that capacitance by
-# the update's change per layer, weighted by the frozen route's wire length.
-source $kit/wire_rc_updated.tcl
+# With ECO_WIRE_RC=1 (ECO_ROUND=kept), wire_rc_updated.tcl (eco/def_wires.py
+# wire-rc) scales that capacitance by the update's change per layer, weighted
+# by the frozen route's wire length. Release 1.0 estimated without it.
+if {[setting ECO_WIRE_RC 0]} {
+  source $kit/wire_rc_updated.tcl
+}
 
 if {$skip_route} {
   set out [setting ECO_OUT build/eco/trial/kit_eco_unrouted.odb]

@@ -32,7 +32,7 @@ STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum flow/hooks/final_report.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_DONT_USE) $(FLOW_CORES)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
+	@{ echo "$(FLOW_DONT_USE) $(FLOW_CORES)$(if $(STAMP_EXTRA_$*), $(STAMP_EXTRA_$*))"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 .PHONY: FORCE synth floorplan gplace place cts groute route eco finish ci-flow layout-image

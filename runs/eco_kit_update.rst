@@ -626,7 +626,12 @@ path keeps the +17.5 ps it routed to. The release run (runs/release.rst)
 rebuilt this database from a clean checkout in rel-2, equal to eco-5 by
 md5, and signed it off with the release bars. The cell check was not tried on a moved
 pin or a changed outline. ``setRC_updated.tcl`` was compared with the
-platform's file and sourced by the ECO session, but the ECO's repair
+platform's file and sourced by the ECO session, but the release's repair
 estimates changed nets with the platform's average wire RC, which the update
-leaves unchanged. The DRC report of the diverging route over kept wires
-(eco-4) was not written, so the rule behind its count is not known.
+leaves unchanged. The round over kept wires (``ECO_ROUND=kept``) scales it by
+the update's change per layer, weighted by the frozen route's wire on each
+layer (``build/eco/kit/wire_rc_updated.tcl``: signal capacitance x1.08235,
+clock x1.08243, eco-7); the released database was not made with it. The DRC
+report of the diverging route over kept wires was not written in eco-4 nor
+in eco-6, where the router crashed after its first iteration, so the rule
+behind its count is not known (runs/route_eco.rst).

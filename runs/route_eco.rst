@@ -146,3 +146,108 @@ of the incremental global route, and ``detailed_route`` runs with the
 flow's arguments. This is a full detailed route of the block on the
 unchanged placement, so it costs the time and memory of one (1 h 17 min
 and 37.1 GB in route-ru4-5). ``make eco`` and ``make eco-kit`` both set it.
+
+Kept wires, the cause looked for
+--------------------------------
+
+The installed OpenROAD documents ``global_route`` and ``detailed_route`` by
+their arguments only (``help``); ``man global_route`` answers that no page
+is installed (UTL-0100), and the flow's manual does not describe the
+incremental route. What the router does with a net that keeps its wires and
+has no guide was therefore measured.
+
+On the platform's small example design (study-1, ``make kept-wire-study``:
+the stock flow routes it to 0 violations under build/study, then four cases
+of ``eco/kept_wire_study.tcl``, 5 min 18 s in all):
+
+- A net with wires and no guide is read with its wires, gets no track and
+  is not routed again; a violation on it is never mended, so it stays from
+  one iteration to the next. A net with wires and a guide is ripped up and
+  routed again.
+- Read back with no edit and a guide on one net only, the routed database
+  gives 4 violations in the first iteration, all on the clock net
+  ``clknet_0_clk``::
+
+     violation type: Metal Spacing
+        srcs: inst:clkbuf_2_1__f_clk net:clknet_0_clk
+        bbox = (2.8480, 4.9050) - (2.8620, 4.9230) on Layer M1
+     violation type: Metal Spacing
+        srcs: net:clknet_0_clk
+        bbox = (2.8260, 4.9520) - (2.8620, 4.9860) on Layer M1
+
+  The clock tree's nets carry the non-default rule CTS_NDR_0 (twice the
+  spacing: 36 nm on M1). The router laid their pin vias with the default
+  rule (TAPER in the DEF), reads them back with the rule, checks each at 36
+  nm against its own pin and cell, and writes them back without TAPER.
+  With the rule taken off, or with its M1 spacing set to the layer's own
+  18 nm, the read-back count is 0. With the rule taken off for the whole
+  route, the new wires came 0.024 um from a kept clock wire on M4 (rule
+  0.048 um), so only M1 is relaxed.
+- A Vt twin swapped in place between ``global_route -start_incremental`` and
+  ``-end_incremental`` makes the global route take the wires off the cell's
+  nets: 30 swaps lost the wires of 61 nets, which the detailed router then
+  routes again among the kept wires.
+- With both mended in ``flow/eco_route.tcl`` (the wires of the Vt-swapped
+  nets copied to wires of no net and put back after the global route; the
+  rules' M1 spacing relaxed for the route alone, and the kept nets with a
+  rule given back their wires as they were), 30 Vt swaps and 10 resized
+  cells route to 0 violations in two iterations: 411 nets kept their
+  routing statements exactly, 20 were rewired because a cell on them moved
+  or changed, none by the router's own choice (``eco/def_wires.py compare``,
+  PASS), and no new wire is nearer to a kept clock wire than the rule's
+  spacing (``ndr-spacing``, PASS).
+
+On the block, from the frozen database of rebuild-1 (equal to finish-ru4-3
+by md5), alone on the machine but for the overlap noted:
+
+- eco-6 ran release 1.0's round over kept wires (``flow/eco_route.tcl`` of
+  51c68fa) on the kit-update edit, with the DRC report asked for after the
+  first iteration. 9,903 cells changed (5,673 Vt swaps), 10,903 nets were
+  rewired, 87,166 nets kept their wires without a guide, 25 of them clock
+  nets with a rule, and 14,215 nets had no wires after the global route
+  (the Vt swaps' nets and nets of one pin). Pin access took 10 min 37 s.
+  The first iteration went as in eco-4, to the same count::
+
+     Completing 20% with 0 violations.
+     Completing 30% with 1051009 violations.
+     Completing 50% with 1051009 violations.
+     Completing 70% with 1687600 violations.
+     Completing 80% with 2356617 violations.
+     Completing 100% with 2749771 violations.
+        elapsed time = 01:02:28, memory = 37613.41 (MB).
+
+  The count rises in steps at a few batches of the die and stays flat
+  between them. After the iteration the router's connectivity check
+  reported 140 zero-length segments (``Error2: bp.y() >= ep.y()``) and
+  rewired nets whose pins were not reached (``... pin not visited``), then
+  ``Error: checkConnectivity break, net ring_in_data[6]``, and the process
+  ended on signal 11 before it wrote the DRC report (39.8 GB peak). The
+  report by rule was therefore not read on the block. eco-6 was held (SIGSTOP)
+  for 7 minutes of its first iteration while eco-7 ran.
+- eco-7 ran the mended round (``make eco-kit ECO_ROUND=kept``: the Vt swaps'
+  wires put back, the rules relaxed on M1, the repair estimated with the
+  updated wire RC). The repair added 10 cells and resized 26 (eco-5: 8 and
+  30); 9,901 cells changed (5,667 Vt swaps), 10,910 nets were rewired, the
+  wires of 14,190 Vt-swapped nets were saved and all put back, 2 further
+  nets lost their wires in the global route, 101,391 nets kept theirs
+  without a guide (25 with a rule), and the detailed route had 10,912 nets
+  to route. Its first iteration jumped at the same mark::
+
+     Completing 20% with 0 violations.
+        elapsed time = 00:08:26, memory = 22304.27 (MB).
+     Completing 30% with 1320223 violations.
+        elapsed time = 00:13:52, memory = 35070.80 (MB).
+
+  and it was stopped there, 14 minutes in: it ran beside eco-6 and its
+  count repeated the divergence.
+
+The two faults found on the small design are real and are mended, but they
+are not what makes the round diverge on this block: with both mended the
+count jumps at the same batch. What the million violations are was not read,
+because the router ends the iteration in a crash before it writes its
+report. ``make eco-kit`` therefore still routes every signal net again
+(``ECO_ROUND=all``, release 1.0's round, unchanged in its result), and the
+round over kept wires stays open as repair_stage. The next step is a report
+that does not wait for the iteration's end: the router's standalone check
+(``drt::check_drc``, ``eco/check_drc.tcl``) on the edited database before
+the route, and the debug dump of one worker in the first batch that jumps.

@@ -560,3 +560,43 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,558
      - 112,130
      - release.rst
+   * - rebuild-1
+     - ``make finish`` from an empty build on a new machine, 8 threads, 3 h 48 min: 5_route.odb, 6_final.odb, .def and .v equal to finish-ru4-3 by md5
+     - +46.4 (func)
+     -
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 13,409
+     - 110,102
+     - route_eco.rst
+   * - study-1
+     - ``make kept-wire-study`` on the platform's example design: read-back 4 violations with the clock rule, 0 with its M1 spacing relaxed; 30 Vt swaps lost 61 nets' wires in the global route; the mended round 0 violations, 0 nets rewired by the router's own choice
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
+   * - eco-6
+     - release 1.0's round over kept wires on the kit-update edit, first iteration only: 2,749,771 violations, then the router crashed (signal 11) before its DRC report
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - eco-7
+     - ``make eco-kit ECO_ROUND=kept`` (Vt swaps' wires put back, clock rule relaxed on M1, updated wire RC): 1,320,223 violations at 30% of the first iteration, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
