@@ -1,5 +1,5 @@
 # The detailed router's own design-rule check of a database as it reads it,
-# without routing: ODB in, report to OUT, BOX (x1 y1 x2 y2 in um) to check a
+# without routing: ODB in, report to OUT, BOX (x1 y1 x2 y2 in database units) to check a
 # part of the die only. The report reads as a -output_drc report
 # (eco/drc_summary.py).
 read_db $::env(ODB)

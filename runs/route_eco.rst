@@ -241,12 +241,23 @@ by md5), alone on the machine but for the overlap noted:
   and it was stopped there, 14 minutes in: it ran beside eco-6 and its
   count repeated the divergence.
 
+The router's standalone check (``eco/check_drc.tcl``, check-1) read the
+frozen database with no edit: over the whole die it passed 45 GB of memory
+in under 5 minutes and was stopped; on four boxes of 30 x 30 um (at 20/20,
+110/70, 190/120 and 50/110 um) it gave 19, 9, 18 and 52 violations, all on
+kept signal wires on M2 and M3 (Lef58EolKeepOut 53, Metal Spacing 15,
+Corner Spacing 13, Min Width 4, Lef58SpacingEndOfLine 3), in a block that
+the router itself had routed to 0 and that passed the sign-off DRC. Read
+back, the router sees a few hundred to a thousand such faults over the die,
+which it cannot mend on nets without guides, but not the million of the
+first iteration.
+
 The two faults found on the small design are real and are mended, but they
 are not what makes the round diverge on this block: with both mended the
 count jumps at the same batch. What the million violations are was not read,
 because the router ends the iteration in a crash before it writes its
 report. ``make eco-kit`` therefore still routes every signal net again
-(``ECO_ROUND=all``, release 1.0's round, unchanged in its result), and the
+(``ECO_ROUND=all``, release 1.0's round: ``flow/eco_route.tcl`` makes the same calls on that path as at 51c68fa, which was read, not run again, this session), and the
 round over kept wires stays open as repair_stage. The next step is a report
 that does not wait for the iteration's end: the router's standalone check
 (``drt::check_drc``, ``eco/check_drc.tcl``) on the edited database before

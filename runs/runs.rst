@@ -600,3 +600,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - check-1
+     - the router's own check (``eco/check_drc.tcl``) of rebuild-1's frozen database: whole die stopped at 45 GB; four 30 x 30 um boxes 19, 9, 18 and 52 violations on kept M2 and M3 wires
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
