@@ -245,8 +245,8 @@ The router's standalone check (``eco/check_drc.tcl``, check-1) read the
 frozen database with no edit: over the whole die it passed 45 GB of memory
 in under 5 minutes and was stopped; on four boxes of 30 x 30 um (at 20/20,
 110/70, 190/120 and 50/110 um) it gave 19, 9, 18 and 52 violations, all on
-kept signal wires on M2 and M3 (Lef58EolKeepOut 53, Metal Spacing 15,
-Corner Spacing 13, Min Width 4, Lef58SpacingEndOfLine 3), in a block that
+the routed nets' wires on M2 and M3 (Lef58EolKeepOut 59, Metal Spacing 17,
+Corner Spacing 13, Lef58SpacingEndOfLine 5, Min Width 4), in a block that
 the router itself had routed to 0 and that passed the sign-off DRC. Read
 back, the router sees a few hundred to a thousand such faults over the die,
 which it cannot mend on nets without guides, but not the million of the
