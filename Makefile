@@ -121,7 +121,7 @@ handoff: $(if $(filter eco,$(HANDOFF_DB)),eco-kit,finish)
 	mkdir -p $(HANDOFF)/eco
 	cp $(dir $(HANDOFF_ODB))6_final.gds $(HANDOFF)/ide_tx.gds
 	cp $(dir $(HANDOFF_ODB))6_final.v $(HANDOFF)/ide_tx.v
-	cp eco/kit_update.py eco/kit_eco.tcl eco/def_wires.py flow/eco_route.tcl $(HANDOFF)/eco/
+	cp eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl eco/def_wires.py flow/eco_route.tcl $(HANDOFF)/eco/
 	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast; do \
 	  spef=$(HANDOFF_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
@@ -238,6 +238,8 @@ kept-wire-study:
 	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round $(STUDY_RUN) | tee $(STUDY)/round.log | grep '^eco:\|^study:'
 	$(PYTHON) eco/drc_summary.py $(STUDY)/readback_keep.drc.rpt
 	set -o pipefail; STUDY_CASE=readback STUDY_NDR=M1 STUDY_OUT=$(STUDY)/readback_m1 $(STUDY_RUN) | tee $(STUDY)/readback_m1.log | grep '^study:'
+	set -o pipefail; STUDY_CASE=readback STUDY_NDR=M1 STUDY_EXTRACT=1 STUDY_OUT=$(STUDY)/readback_rcx $(STUDY_RUN) | tee $(STUDY)/readback_rcx.log | grep '^study:'
+	grep 'Completing 100%' $(STUDY)/readback_rcx.log
 	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(STUDY_DB).def --eco $(STUDY)/round.def --tech-lef $(TECH_LEF)
 
@@ -249,7 +251,7 @@ eco-checks: check-banned check-eco-changes
 # block or a script of the ECO changes.
 .PHONY: eco-kit eco-kit-trial eco-own-checks
 
-STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl flow/eco_route.tcl eco/def_wires.py \
+STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl flow/eco_route.tcl eco/def_wires.py \
   flow/hooks/final_report.tcl
 $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
 

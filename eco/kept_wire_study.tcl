@@ -4,7 +4,9 @@
 #                        checks the kept wires as it reads them. STUDY_NDR=off
 #                        takes the non-default rule off the kept nets first,
 #                        STUDY_NDR=M1 (a list) gives the rules the layers'
-#                        own spacing on the layers named.
+#                        own spacing on the layers named. STUDY_EXTRACT=1
+#                        extracts the parasitics (OpenRCX, the platform's
+#                        rules) in the session before the route.
 #   STUDY_CASE=vtswap    Vt twins swapped in place inside the incremental
 #                        global route: nets that lose their wires at its end.
 #   STUDY_CASE=round     Vt swaps and resized cells, then the ECO's own route
@@ -75,8 +77,22 @@ if {$case eq "readback"} {
     }
     $net clearGuides
   }
-  detailed_route -output_drc $out.drc.rpt -droute_end_iter 1 -verbose 1
-  puts "study: readback rule [study_setting STUDY_NDR keep] ($ndr nets off), guided net $guided, [detailed_route_num_drvs] violations"
+  set extracted ""
+  if {[study_setting STUDY_EXTRACT 0]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set extracted ", extracted in the session"
+  }
+  # The router may stop in its connectivity check at the end of the
+  # iteration (DRT-0206); the study reports that, with the count it reached.
+  set stopped ""
+  if {[catch {detailed_route -output_drc $out.drc.rpt -droute_end_iter 1 -verbose 1} message]} {
+    set stopped ", router stopped: $message"
+  }
+  if {[catch {detailed_route_num_drvs} drvs]} {
+    set drvs "no count from the router (see its last 'Completing' line)"
+  }
+  puts "study: readback rule [study_setting STUDY_NDR keep] ($ndr nets off)$extracted, guided net $guided, $drvs violations$stopped"
   exit
 }
 

@@ -121,9 +121,21 @@ proc report_state {stage} {
 }
 
 # parasitics of the routed wires with the updated rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns_updated.rules
-write_spef $reports/kit_eco_before.spef
+# Extraction rewrites every wire it reads (eco/extract_spef.tcl), so a round
+# over kept wires extracts the frozen database in a session of its own.
+# Release 1.0's round (ECO_ROUTE=all) destroys every signal wire before its
+# route and extracts here, as it did.
+set kept_round [expr {[setting ECO_ROUTE all] ne "all"}]
+if {$kept_round} {
+  set ::env(ODB) [file normalize $frozen]
+  set ::env(RULES) [file normalize $kit/rcx_patterns_updated.rules]
+  set ::env(SPEF) [file normalize $reports/kit_eco_before.spef]
+  exec [info nameofexecutable] -exit -no_splash [file join [file dirname [info script]] extract_spef.tcl] >@ stdout 2>@ stderr
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns_updated.rules
+  write_spef $reports/kit_eco_before.spef
+}
 read_spef -corner slow $reports/kit_eco_before.spef
 read_spef -corner fast $reports/kit_eco_before.spef
 report_state before

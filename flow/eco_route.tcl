@@ -190,6 +190,16 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
+# For study of the route alone: ECO_PRE_ROUTE_ODB names a database written
+# here, with the guides and relaxed rules that the detailed route reads, and
+# ECO_STOP_BEFORE_ROUTE=1 ends the session after it.
+if {[info exists ::env(ECO_PRE_ROUTE_ODB)] && $::env(ECO_PRE_ROUTE_ODB) ne ""} {
+  write_db $::env(ECO_PRE_ROUTE_ODB)
+  puts "eco: database before the detailed route written to $::env(ECO_PRE_ROUTE_ODB)"
+  if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) eq "1"} {
+    exit 0
+  }
+}
 if {$unrouted > 0} {
   puts "eco: detailed route of $unrouted nets, to iteration $end_iter"
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $end_iter -verbose 1 -drc_report_iter_step $drc_step

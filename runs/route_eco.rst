@@ -262,3 +262,66 @@ round over kept wires stays open as repair_stage. The next step is a report
 that does not wait for the iteration's end: the router's standalone check
 (``drt::check_drc``, ``eco/check_drc.tcl``) on the edited database before
 the route, and the debug dump of one worker in the first batch that jumps.
+
+The cause: the extraction rewrites the kept wires
+-------------------------------------------------
+
+The report of one worker was read without waiting for the iteration's end
+(dbg-1). ``flow/eco_route.tcl`` writes the database that the detailed route
+reads when ``ECO_PRE_ROUTE_ODB`` names a file (``ECO_STOP_BEFORE_ROUTE=1``
+ends the session there). From eco-7's edit, written so, the router's debug
+dump took the worker at 79.8 / 79.8 um of the first batch
+(``detailed_route_debug -dr -dump_dr -box ... -iter 0``), and the same route
+reached 1,320,223 violations at 30%, as eco-7 did.
+``detailed_route_run_worker`` ran that worker alone and wrote its report:
+6,942 violations in one worker of 4 x 4 um, of which::
+
+   1102  Rect Only on M3        464  Min Area on M2
+    730  Cut Short on V2        438  Rect Only on M4
+    683  Short on M3            427  Cut Short on V1
+    568  Short on M4            329  Short on M2
+
+4,594 of them name a single net, and 261 of the 303 nets named kept their
+wires and had no guide; 40 were nets to route. The kept nets' wires in that
+database differ from the frozen ones: the sbox net ``_0170_`` has its M3
+segments on M2 and its M2 segments on M1, as the database's own path
+iterator reads them. Every one of the 101,389 kept nets differs from the
+frozen final DEF (``eco/def_wires.py compare``: 101,389 "router's own
+choice" before any routing). In the written DEF a kept net reads::
+
+   frozen:  + ROUTED M2 ( 168777 110745 ) ( 168849 * )
+            NEW M3 ( 168849 110745 ) ( * 110844 ) ...
+            NEW M2 ( 169281 114525 ) RECT ( 0 -9 23 9 ) ;
+   before the ECO's route:
+            + ROUTED M1 ( 169281 114525 ) VIA12 VIA23 ( * 110844 ) VIA34
+            ( 168849 * ) VIA34 ( * 110745 ) VIA23 ( 168777 * ) VIA23 ...
+
+one path with stacked vias, and the routed min-area patch (RECT) gone.
+Copying a wire (``dbWire append``) and putting it back (``attach``) was
+shown exact on 2,000 nets, so the copies of eco-7 are not the cause. The
+ECO's script extracts the frozen database in its own session before the
+edits, for the timing before the ECO, and OpenRCX orders the wires that it
+extracts and writes them back in its own encoding: read the frozen
+database, sample every 50th routed net, extract with the updated rules,
+and 2,193 of 2,205 nets have other shapes afterwards (rcx-1). The router
+then reads every kept wire in that encoding, with thousands of violations
+in each worker that it cannot mend on a net without guides, and its
+connectivity check fails on the zero-length segments and unvisited pins
+of such paths. That is eco-6's crash, and it explains eco-1 and eco-4 too:
+the repair stage extracted in its session as well.
+
+On the platform's example design the same read-back, with the extraction
+added in the session, goes from 0 violations to 5,695 in the first
+iteration, then "pin not visited" on the kept nets and DRT-0206
+(checkConnectivity error) (study-2, ``make kept-wire-study``, case
+``readback_rcx``). study-1 had not extracted, which is why the small design
+routed clean.
+
+The fix (``eco/kit_eco.tcl``, ``eco/extract_spef.tcl``): on the round over
+kept wires the frozen database is extracted in a session of its own, and
+the ECO's session reads the SPEF; its own database is never extracted
+before the route. The timing before the ECO is unchanged (eco-8: setup
++23.0, hold +5.0 at FF, round path +51.0 ps, as in eco-7). Release 1.0's
+round (``ECO_ROUND=all``) destroys every signal wire before its route and
+still extracts in the session, as it did.
+

@@ -610,3 +610,33 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - dbg-1
+     - eco-7's edit written before its detailed route (``ECO_PRE_ROUTE_ODB``), 1,320,223 violations at 30% again; one worker of the first batch dumped and run alone: 6,942 violations (Rect Only, Cut Short, Short, Min Area), 261 of its 303 nets kept nets whose wires the ECO's in-session extraction had rewritten
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - rcx-1
+     - the frozen database extracted with the updated rules in one session: 2,193 of 2,205 sampled routed nets (every 50th) have other wire shapes afterwards
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - study-2
+     - ``make kept-wire-study`` case ``readback_rcx``: the example design's read-back with extraction in the session, 0 to 5,695 violations in the first iteration, then DRT-0206 (checkConnectivity error)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
