@@ -154,6 +154,7 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
 FROZEN_DEF = $(FLOW_RESULTS)/6_final.def
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEF_ARGS = $(foreach vt,L R SL,--cell-lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 WIRE_RC_CMD = $(PYTHON) eco/def_wires.py wire-rc --frozen $(FROZEN_DEF) \
   --platform-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --updated-rc $(ECO_KIT)/setRC_updated.tcl \
@@ -193,7 +194,7 @@ check-eco-changes-faults: kit-update
 # 1.0 rewires every net and fails it.
 check-eco-wires:
 	mkdir -p build/eco/reports
-	$(PYTHON) eco/def_wires.py compare --frozen $(FROZEN_DEF) --eco $(ECO_DEF) \
+	$(PYTHON) eco/def_wires.py compare --frozen $(FROZEN_DEF) --eco $(ECO_DEF) $(CELL_LEF_ARGS) \
 	  --list-own build/eco/reports/rewired_own_choice.txt
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(FROZEN_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF)
 
@@ -240,7 +241,7 @@ kept-wire-study:
 	set -o pipefail; STUDY_CASE=readback STUDY_NDR=M1 STUDY_OUT=$(STUDY)/readback_m1 $(STUDY_RUN) | tee $(STUDY)/readback_m1.log | grep '^study:'
 	set -o pipefail; STUDY_CASE=readback STUDY_NDR=M1 STUDY_EXTRACT=1 STUDY_OUT=$(STUDY)/readback_rcx $(STUDY_RUN) | tee $(STUDY)/readback_rcx.log | grep '^study:'
 	grep 'Completing 100%' $(STUDY)/readback_rcx.log
-	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def
+	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def $(CELL_LEF_ARGS)
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(STUDY_DB).def --eco $(STUDY)/round.def --tech-lef $(TECH_LEF)
 
 eco-checks: check-banned check-eco-changes

@@ -6,14 +6,19 @@ compare: sorts every signal net of the ECO's DEF against the frozen DEF into
   the cause of each rewired net: a new net, its pins changed, a cell on it
   moved or changed its pin layout, or none of these (the router's own choice).
   A Vt twin in place (the same cell name but for the _L, _R or _SL suffix) has
-  the same pin layout, so it is no cause. Exit status 1 when a net whose cells
-  and pins are unchanged was rewired, unless --allow-rewired says how many may
-  be.
+  the same pin layout, so it is no cause. A net with a non-default rule in the
+  ECO's DEF is routed again by the ECO (flow/eco_route.tcl) and counted apart;
+  so is, with --cell-lef, a net whose M1 or M2 wire lay over (within 60 DEF
+  units of) a new, moved or resized cell, which the ECO rewires too. A net
+  whose routing statements all stay and to which the router only added
+  patches (RECT) is counted apart as kept with patches, and does not fail.
+  Exit status 1 when any other net whose cells and pins are unchanged was
+  rewired, unless --allow-rewired says how many may be.
 
 ndr-spacing: the wire segments of every rewired or new net against those of
-  the kept nets with a non-default rule, which the ECO's route checks with
-  the default spacing only (flow/eco_route.tcl): a segment nearer than the
-  rule's spacing on the same layer fails. Vias are not checked.
+  the kept nets with a non-default rule: a segment nearer than the rule's
+  spacing on the same layer fails. Vias are not checked. (The ECO's round
+  over kept wires routes every net with a rule again, so it keeps none.)
 
 wire-rc: writes set_wire_rc commands whose capacitance is the platform's wire
   capacitance scaled by the change of the per-layer capacitance, weighted by
@@ -221,11 +226,51 @@ def base(master):
     return VT.sub("", master)
 
 
+def cell_sizes(paths, units):
+    """Width and height (DEF units) of every MACRO of the cell LEFs."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = (round(float(words[1]) * units), round(float(words[3]) * units))
+    if not sizes:
+        fail(f"no cell sizes in {', '.join(paths)}")
+    return sizes
+
+
+def over_cells(shapes, boxes, bloat):
+    """True if a statement on M1 or M2 of the net (a wire, a via, a patch)
+    comes within bloat of a box (the footprint of a changed cell)."""
+    for shape in shapes:
+        tokens = shape.split()
+        if not tokens or tokens[0] not in ("M1", "M2"):
+            continue
+        points = [tuple(int(v) for v in t.strip("()").split()[:2])
+                  for t in re.findall(r"\([^)]*\)", shape)]
+        if "RECT" in tokens:
+            points = points[:1]
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        if not xs:
+            continue
+        lo_x, hi_x, lo_y, hi_y = min(xs) - bloat, max(xs) + bloat, min(ys) - bloat, max(ys) + bloat
+        for x1, y1, x2, y2 in boxes:
+            if lo_x < x2 and x1 < hi_x and lo_y < y2 and y1 < hi_y:
+                return True
+    return False
+
+
 def compare(args):
     units_a, comps_a, nets_a = read(args.frozen)
     units_b, comps_b, nets_b = read(args.eco)
     if units_a != units_b:
         fail(f"DEF units differ: {units_a} and {units_b}")
+    sizes = cell_sizes(args.cell_lef, units_b) if args.cell_lef else None
     changed_cells = {}
     for name, (master, place) in comps_b.items():
         if FILL.match(master):
@@ -238,6 +283,17 @@ def compare(args):
             changed_cells[name] = "cell moved"
         elif base(master) != base(master_a):
             changed_cells[name] = "cell resized"
+    footprints = []
+    if sizes:
+        for name in changed_cells:
+            master, place = comps_b[name]
+            if master not in sizes or place is None:
+                continue
+            width, height = sizes[master]
+            x, y = int(place[0]), int(place[1])
+            if place[2] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            footprints.append((x, y, x + width, y + height))
     counts = collections.Counter()
     kept_with_cause = collections.Counter()
     own = []
@@ -262,6 +318,14 @@ def compare(args):
                 if cause:
                     kept_with_cause[cause] += 1
                 continue
+        if cause is None and name in nets_a and set(nets_a[name][2]) < set(shapes) and all(
+                "RECT" in extra.split() for extra in set(shapes) - set(nets_a[name][2])):
+            counts["kept, with patches (RECT) added by the router"] += 1
+            continue
+        if cause is None and (args.eco, name) in RULES_OF:
+            cause = "non-default rule, routed again"
+        if cause is None and footprints and over_cells(nets_a[name][2], footprints, 60):
+            cause = "wire on M1 or M2 over a changed cell"
         if cause is None:
             cause = "router's own choice"
             own.append(name)
@@ -451,6 +515,9 @@ def main():
     one.add_argument("--frozen", required=True)
     one.add_argument("--eco", required=True)
     one.add_argument("--allow-rewired", type=int, default=0)
+    one.add_argument("--cell-lef", action="append", default=[],
+                     help="cell LEF for the footprints of changed cells (repeat for each); a net whose "
+                          "M1 or M2 wire lies over one is counted apart, as the ECO rewires it")
     one.add_argument("--list-own", help="file for the names of the nets the router rewired by its own choice")
     two = sub.add_parser("wire-rc")
     two.add_argument("--frozen", required=True)

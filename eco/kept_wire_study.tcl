@@ -9,7 +9,8 @@
 #                        rules) in the session before the route.
 #   STUDY_CASE=vtswap    Vt twins swapped in place inside the incremental
 #                        global route: nets that lose their wires at its end.
-#   STUDY_CASE=round     Vt swaps and resized cells, then the ECO's own route
+#   STUDY_CASE=round     Vt swaps, resized cells and two gates whose inputs'
+#                        nets are exchanged, then the ECO's own route
 #                        (flow/eco_route.tcl), into STUDY_OUT.odb and .def.
 # Each case ends with a line 'study: <case> ...' that the Makefile reads.
 
@@ -28,9 +29,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::env(ECO_OUT) [file normalize $out]
 
+proc eco_pin_nets {inst} {
+  set out {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend out [list [[$iterm getMTerm] getName] [$net getName]]
+    }
+  }
+  return [lsort $out]
+}
 set eco_before [dict create]
+set eco_pins [dict create]
 foreach inst [$block getInsts] {
   dict set eco_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set eco_pins [$inst getName] [eco_pin_nets $inst]
 }
 proc unwired {} {
   set count 0
@@ -118,6 +131,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the round also exchanges the nets of the two inputs of two untouched
+# two-input gates, as the repair's pin swap does
+set exchanged 0
+if {$case eq "round"} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$exchanged >= 2 || ![regexp {^(NAND2|NOR2|AND2|OR2|XOR2)x[0-9p]+_ASAP7_75t_R$} $master]} {
+      continue
+    }
+    set a [$inst findITerm A]
+    set b [$inst findITerm B]
+    set net_a [$a getNet]
+    set net_b [$b getNet]
+    if {$net_a eq "NULL" || $net_b eq "NULL" || $net_a eq $net_b} {
+      continue
+    }
+    $a disconnect
+    $b disconnect
+    $a connect $net_b
+    $b connect $net_a
+    incr exchanged
+  }
+}
+
 if {$case eq "vtswap"} {
   set before [unwired]
   global_route -end_incremental
@@ -128,4 +165,4 @@ if {$case eq "vtswap"} {
 source [file join [file dirname [info script]] .. flow eco_route.tcl]
 write_db $out.odb
 write_def $out.def
-puts "study: round $swapped swapped, $resized resized, [detailed_route_num_drvs] violations"
+puts "study: round $swapped swapped, $resized resized, $exchanged with inputs exchanged, [detailed_route_num_drvs] violations"

@@ -3,6 +3,18 @@ set library $platform/lib/NLDM
 set kit build/eco/kit
 set skip_route [expr {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE) eq "1"}]
 
+# the signal nets of an instance's pins, as a sorted list of pin and net
+proc eco_pin_nets {inst} {
+  set out {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend out [list [[$iterm getMTerm] getName] [$net getName]]
+    }
+  }
+  return [lsort $out]
+}
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -140,12 +152,15 @@ read_spef -corner slow $reports/kit_eco_before.spef
 read_spef -corner fast $reports/kit_eco_before.spef
 report_state before
 
-# placement before the edits
+# placement and connections before the edits (eco_pins: the signal net on
+# each pin, which the repair may exchange between inputs of one cell)
 set eco_before [dict create]
+set eco_pins [dict create]
 set kept_before 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   dict set eco_before [$inst getName] [list $master {*}[$inst getLocation]]
+  dict set eco_pins [$inst getName] [eco_pin_nets $inst]
   if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![dict exists $banned $master]} {
     incr kept_before
   }

@@ -1,6 +1,7 @@
 # Second half of an ECO round on a routed database, sourced after the edits.
 # Expects eco_before (instance name -> master and location before the edits),
-# started with global_route -start_incremental and fill removed.
+# eco_pins and eco_pin_nets (each instance's pins and their signal nets before
+# the edits), started with global_route -start_incremental and fill removed.
 
 # legalize the edits alone
 set block [ord::get_db_block]
@@ -21,28 +22,53 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# rewire the nets of every new, resized or moved cell
+# rewire the nets of every new, resized or moved cell, and the nets whose
+# pin changed: the repair may exchange the nets of a cell's inputs. The
+# caller gives eco_pins (instance name -> eco_pin_nets before the edits).
+if {![info exists eco_pins] || [info procs eco_pin_nets] eq ""} {
+  error "eco_route.tcl: eco_pins and eco_pin_nets (the pins' nets before the edits) are not given"
+}
 # A swap of Vt in place keeps the layout of every pin, so its nets keep
 # their wires.
 set changed 0
 set flavours 0
+set pin_swaps 0
 set rewired {}
+set footprints {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq $now} {
+  set pins_now [eco_pin_nets $inst]
+  set known [dict exists $eco_before $name]
+  set pins_same [expr {$known && [dict get $eco_pins $name] eq $pins_now}]
+  if {$known && [dict get $eco_before $name] eq $now && $pins_same} {
     continue
   }
   incr changed
-  if {[dict exists $eco_before $name]} {
+  set in_place 0
+  if {$known} {
     lassign [dict get $eco_before $name] master x y
     set old_base [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
     set new_base [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $now 0] {}]
-    if {$old_base eq $new_base && [lrange $now 1 2] eq [list $x $y]} {
-      incr flavours
-      continue
-    }
+    set in_place [expr {$old_base eq $new_base && [lrange $now 1 2] eq [list $x $y]}]
   }
+  if {$in_place && $pins_same} {
+    incr flavours
+    continue
+  }
+  if {$in_place} {
+    # the same cell in place with nets exchanged between its pins: only
+    # the nets whose pin changed are rewired
+    incr pin_swaps
+    set before [dict get $eco_pins $name]
+    foreach pair [concat $before $pins_now] {
+      if {[lsearch -exact $before $pair] < 0 || [lsearch -exact $pins_now $pair] < 0} {
+        dict set rewired [lindex $pair 1] 1
+      }
+    }
+    continue
+  }
+  lappend footprints $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -50,9 +76,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A kept wire on M1 or M2 over a new, moved or resized cell lies on the
+# cell's pins or on the tracks that reach them, and the router cannot move it
+# (eco-9: 85% of the violations left after iteration 5 were on new or moved
+# cells' footprints, most of them shorts on M2 between a kept wire and a net
+# to route). Such nets are rewired too, on the round over kept wires.
+set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+set over 0
+if {!$route_all} {
+  set bin 2000
+  set grid [dict create]
+  foreach inst $footprints {
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend grid $bx,$by $rect
+      }
+    }
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rewired [$net getName]]} {
+      continue
+    }
+    set hit 0
+    $itr begin [$net getWire]
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $pshape]} {
+        if {[[$pshape cget -layer] getName] ni {M1 M2}} {
+          continue
+        }
+        set shape [$pshape cget -shape]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= $x2 / $bin} {incr bx} {
+          for {set by [expr {$y1 / $bin}]} {!$hit && $by <= $y2 / $bin} {incr by} {
+            if {![dict exists $grid $bx,$by]} {
+              continue
+            }
+            foreach rect [dict get $grid $bx,$by] {
+              lassign $rect cx1 cy1 cx2 cy2
+              if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set rewired [$net getName] 1
+      incr over
+    }
+  }
+}
+puts "eco: $over kept nets rewired for their M1 or M2 wires over a new, moved or resized cell"
 foreach name [dict keys $rewired] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -61,7 +149,6 @@ foreach name [dict keys $rewired] {
 # the incremental global route (the whole-block route of release 1.0).
 # Without it, the nets of new, resized and moved cells are routed and every
 # other net keeps its wires.
-set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
 if {$route_all} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -78,21 +165,6 @@ proc eco_copy_wire {net} {
   set copy [odb::dbWire_create [$net getBlock]]
   $copy append [$net getWire]
   return $copy
-}
-# the shapes of a wire, layer and box each, in order
-proc eco_wire_shapes {wire} {
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  $itr begin $wire
-  set out {}
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $pshape]} {
-      set shape [$pshape cget -shape]
-      lappend out [list [[$pshape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [lsort $out]
 }
 set saved [dict create]
 set kept_before [dict create]
@@ -121,7 +193,7 @@ if {!$route_all} {
   }
 }
 set routed [dict size $kept_before]
-puts "eco: $changed instances new, moved or resized ($flavours of them Vt swaps in place), [dict size $rewired] nets rewired, $routed nets keep their wires"
+puts "eco: $changed instances new, moved, resized or with pins exchanged ($flavours of them Vt swaps in place, $pin_swaps with nets exchanged between pins), [dict size $rewired] nets rewired, $routed nets keep their wires"
 global_route -end_incremental
 
 set restored 0
@@ -146,40 +218,29 @@ puts "eco: wires of [dict size $saved] nets of Vt swaps saved, $restored put bac
 # The incremental global route leaves a guide on every net, and the detailed
 # router routes every net that has one. Only nets without wires keep their
 # guides.
+# A net with a non-default rule (the clock tree's upper nets) is routed
+# again from its guide: the router reads back the pin segments that it laid
+# with the default rule (TAPER) with the rule's double spacing, and finds
+# violations on them against the cells' pins (study-1) and the supply rails
+# (eco-8) that it cannot mend on a net without guides.
 set unguided 0
 set ndr_nets {}
 foreach net [$block getNets] {
-  if {!$route_all && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr unguided
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend ndr_nets [list $net [eco_copy_wire $net]]
-    }
+  if {$route_all || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-}
-# The router reads the pin vias of a net with a non-default rule without
-# their taper, so each is checked with the rule's double spacing on M1
-# against its own pin and the cell, a violation that the router cannot mend
-# on a net without guides, and it writes the vias back without their taper.
-# The rules get the layer's own spacing on M1, which the tapered pin vias had
-# in the frozen route, for the route alone; on the other layers they hold
-# against the new wires. The kept nets with a rule get their wires back as
-# they were after the route.
-set relaxed {}
-set relax_layers [expr {[info exists ::env(ECO_NDR_PIN_LAYERS)] ? $::env(ECO_NDR_PIN_LAYERS) : "M1"}]
-if {!$route_all} {
-  foreach rule [$block getNonDefaultRules] {
-    foreach name $relax_layers {
-      set layer [[$block getTech] findLayer $name]
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule ne "NULL"} {
-        lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
-        $layer_rule setSpacing [$layer getSpacing]
-      }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[llength [$net getGuides]] == 0} {
+      error "eco: net [$net getName] with a non-default rule has no guide to be routed again"
     }
+    odb::dbWire_destroy [$net getWire]
+    lappend ndr_nets [$net getName]
+    continue
   }
+  $net clearGuides
+  incr unguided
 }
-puts "eco: guides taken off $unguided routed nets, [llength $ndr_nets] of them with a non-default rule, its spacing on $relax_layers the layer's own for the route ([llength $relaxed] layer rules)"
+puts "eco: guides taken off $unguided routed nets; [llength $ndr_nets] nets with a non-default rule routed again"
 
 # the flow's own detailed route
 set end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 64}]
@@ -191,7 +252,7 @@ foreach net [$block getNets] {
   }
 }
 # For study of the route alone: ECO_PRE_ROUTE_ODB names a database written
-# here, with the guides and relaxed rules that the detailed route reads, and
+# here, with the guides that the detailed route reads, and
 # ECO_STOP_BEFORE_ROUTE=1 ends the session after it.
 if {[info exists ::env(ECO_PRE_ROUTE_ODB)] && $::env(ECO_PRE_ROUTE_ODB) ne ""} {
   write_db $::env(ECO_PRE_ROUTE_ODB)
@@ -207,29 +268,6 @@ if {$unrouted > 0} {
 } else {
   puts "eco: nothing changed, no detailed route"
 }
-
-# the rules and the kept nets with a rule as they were
-foreach item $relaxed {
-  lassign $item layer_rule spacing
-  $layer_rule setSpacing $spacing
-}
-set mismatch 0
-foreach item $ndr_nets {
-  lassign $item net copy
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [eco_wire_shapes $wire] ne [eco_wire_shapes $copy]} {
-    incr mismatch
-    puts "eco: kept net [$net getName] changed in the detailed route"
-  }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  $copy attach $net
-}
-if {$mismatch > 0} {
-  error "eco: $mismatch kept nets with a non-default rule were changed by the detailed route"
-}
-puts "eco: [llength $ndr_nets] kept nets with a non-default rule given back their wires"
 
 # fill
 set fillers {}

@@ -631,7 +631,10 @@ estimates changed nets with the platform's average wire RC, which the update
 leaves unchanged. The round over kept wires (``ECO_ROUND=kept``) scales it by
 the update's change per layer, weighted by the frozen route's wire on each
 layer (``build/eco/kit/wire_rc_updated.tcl``: signal capacitance x1.08235,
-clock x1.08243, eco-7); the released database was not made with it. The DRC
-report of the diverging route over kept wires was not written in eco-4 nor
-in eco-6, where the router crashed after its first iteration, so the rule
-behind its count is not known (runs/route_eco.rst).
+clock x1.08243, eco-7); the released database was not made with it. The
+cause of the diverging route over kept wires was found later: the ECO's
+session extracted the frozen database itself, and the extraction rewrote
+every routed wire before the route (runs/route_eco.rst, "The cause"). The
+released database is not affected, since its round destroys every signal
+wire before the route; the round over kept wires has not yet routed to 0 on
+this block (runs/route_eco.rst, eco-9 and eco-10).

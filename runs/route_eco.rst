@@ -325,3 +325,158 @@ before the route. The timing before the ECO is unchanged (eco-8: setup
 round (``ECO_ROUND=all``) destroys every signal wire before its route and
 still extracts in the session, as it did.
 
+The round with the extraction apart (eco-8)
+-------------------------------------------
+
+eco-8 is ``make eco-kit ECO_ROUND=kept`` with the frozen database extracted
+in a session of its own (8 threads, alone on the machine). The edit and the
+repair came out as in eco-7 (9,901 cells changed, 5,667 Vt swaps, 10,910
+nets rewired, 14,190 Vt-swapped nets' wires put back, 2 further nets lost,
+101,391 kept without guides). Pin access took 8 min 40 s. The detailed
+route now converges the way a full route does, on fewer nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - eco-8 violations
+     - eco-8 time
+     - full route (frozen block) violations
+     - full route time
+   * - 0
+     - 23,569
+     - 27 min 50 s
+     - 39,809
+     - 44 min 51 s
+   * - 1
+     - 2,595
+     - 29 min 44 s
+     - 7,025
+     - 45 min 55 s
+   * - 2
+     - 1,568
+     - 10 min 53 s
+     - 5,805
+     - 29 min 17 s
+   * - 3
+     - 468
+     - 7 min 27 s
+     - 162
+     - 13 min 8 s
+   * - 4
+     - 292
+     - 3 min 59 s
+     - 2
+     - 1 min 19 s
+   * - 5
+     - 254
+     - 3 min 41 s
+     - 2
+     -
+   * - 6
+     - 220
+     - 3 min 45 s
+     - 1
+     -
+
+Peak memory was 38.1 GB. The report of iteration 5 (254 violations) was
+sorted by the kind of each named net in the database that the route read:
+167 between a kept and a routed net, 43 between two routed nets, which the
+router mends, and 44 that it cannot, since no net in them has a guide:
+
+- 40 name a clock net with the non-default rule (``clk_regs``,
+  ``clknet_0_clk``, ``delaynet_7_clk`` and others): Metal Spacing on M2 and
+  V3 against the VDD and VSS rails, at the pin segments that the router had
+  laid with the default rule (TAPER) and now reads with the rule's double
+  spacing. study-1 found the same on M1; relaxing the rule on M1 did not
+  reach these.
+- 4 are a Short and a Min Area on M1 between ``net613`` and ``net615`` at the
+  cell ``_1816_`` (NAND2x1p5): the repair had swapped its Vt and exchanged
+  its two inputs' nets (in the frozen block ``net613`` is on B, in the ECO on
+  A). The round took the cell for a Vt swap in place and kept both nets'
+  wires, so each now lands on the other's pin: a real short.
+
+eco-8 was stopped in iteration 7 at 219 violations. Both faults are mended
+in ``flow/eco_route.tcl``: the ECO records the net on every pin before the
+edits (``eco_pins``) and rewires the nets whose pin changed, and every net
+with a non-default rule is routed again from its guide rather than kept (so
+the rule's relaxation on M1 and the restoring of the kept clock nets are
+gone). On the example design the round with two gates' inputs exchanged
+and both clock nets routed again gives 0 violations, 405 nets kept exactly,
+4 rewired for changed pins, 2 for their rule, 0 by the router's own choice
+(study-3).
+
+Both mended (eco-9): kept wires over new cells
+----------------------------------------------
+
+eco-9 is ``make eco-kit ECO_ROUND=kept`` with the pins' nets recorded and
+the clock nets routed again (8 threads, alone). 9,912 cells changed (5,662
+Vt swaps in place, 16 cells whose inputs' nets the repair exchanged), 10,914
+nets rewired, the wires of 14,188 Vt-swapped nets put back, no other net
+lost, 101,364 nets kept without guides, 25 clock nets with the rule routed
+again: 10,939 nets to route. The first iterations went as in eco-8, and the
+count then fell slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - eco-9 violations
+     - eco-9 time
+     - eco-5 violations (whole-block route)
+   * - 0
+     - 23,591
+     - 29 min 35 s
+     - 38,980
+   * - 1
+     - 2,614
+     - 34 min 17 s
+     - 6,639
+   * - 2
+     - 1,560
+     - 11 min 18 s
+     - 5,585
+   * - 3
+     - 415
+     - 5 min 54 s
+     - 130
+   * - 4
+     - 232
+     - 2 min 27 s
+     - 6
+   * - 5 to 10
+     - 193, 164, 150, 145, 143, 138
+     - 2 to 4 min each
+     - 0 after 25 iterations (1 h 14 min 51 s, 35.1 GB)
+
+Peak memory was 40.0 GB. The report of iteration 5 (193 violations) holds
+no fault on kept nets alone any more: 168 are between a kept and a routed
+net, 23 between routed nets, 1 between the two clock nets ``clk`` and
+``ring_clk`` (both routed again) and 1 between a routed net and a rail.
+Placed over the ECO's cells (footprints from the cell LEFs), 150 of the
+193 lie on a new cell and 12 on a moved one; most are shorts on M2::
+
+   111  Short on M2            over a new cell
+    15  Lef58EolKeepOut on M2  over a new cell
+    11  Short on M2            over a moved cell
+     7  Short on M2            over no changed cell
+
+The new cells (the two halves of each rebuilt AND4 and OR4, the repair's
+buffers) were legalized under the frozen route's M2 wires of other nets.
+Those wires cover their pins or the tracks to them, and the router cannot
+move a wire that has no guide, so it tries other ways in for the new nets
+and the count stays. eco-9 was stopped in iteration 11 at 138.
+
+``flow/eco_route.tcl`` now rewires, on the round over kept wires, every
+kept net with an M1 or M2 shape over a new, moved or resized cell's
+footprint (``eco: N kept nets rewired for their M1 or M2 wires over ...``),
+and ``eco/def_wires.py compare --cell-lef`` counts such nets apart, from the
+frozen DEF's M1 and M2 statements within 60 DEF units of a changed cell,
+and nets to which the router only added patches (RECT) as kept with
+patches. On the example design (study-4) 10 kept nets were rewired for
+wires over changed cells and the round gave 0 violations; compare found
+394 nets kept exactly, 10 rewired over changed cells, 4 for changed pins, 2
+for the rule, 18 and 2 for moved and resized cells, 0 by the router's own
+choice, and 1 net (``_175_``) whose statements all stayed and to which the
+router added two min-area patches on M4.
+

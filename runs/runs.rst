@@ -640,3 +640,43 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - eco-8
+     - ``make eco-kit ECO_ROUND=kept`` with the frozen database extracted apart: 23,569, 2,595, 1,568, 468, 292, 254, 220 violations in iterations 0 to 6 (38.1 GB peak); stopped in iteration 7, since 44 left were on nets without guides: 40 at clock nets' tapered pin segments against the rails, 4 a short at a cell whose inputs' nets the repair had exchanged
+     -
+     -
+     -
+     -
+     - 219
+     -
+     -
+     - route_eco.rst
+   * - study-3
+     - the example design's round with two gates' inputs exchanged and the clock nets routed again: 0 violations, 405 nets kept exactly, 4 rewired for changed pins, 2 for their rule, 0 by the router's own choice
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
+   * - eco-9
+     - ``make eco-kit ECO_ROUND=kept`` with inputs' exchanged nets rewired and the clock nets routed again: 23,591, 2,614, 1,560, 415, 232, then 193 to 138 in iterations 5 to 10 (40.0 GB peak); stopped in iteration 11, the violations left lying mostly on new cells under kept M2 wires
+     -
+     -
+     -
+     -
+     - 138
+     -
+     -
+     - route_eco.rst
+   * - study-4
+     - the example design's round with kept nets over changed cells rewired: 0 violations; 394 nets kept exactly, 10 rewired over changed cells, 0 by the router's own choice, 1 kept with two patches added
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
