@@ -273,7 +273,10 @@ ends the session there). From eco-7's edit, written so, the router's debug
 dump took the worker at 79.8 / 79.8 um of the first batch
 (``detailed_route_debug -dr -dump_dr -box ... -iter 0``), and the same route
 reached 1,320,223 violations at 30%, as eco-7 did.
-``detailed_route_run_worker`` ran that worker alone and wrote its report:
+``detailed_route_run_worker`` ran that worker alone and wrote its report
+(``eco/worker_dump.tcl`` and ``eco/worker_run.tcl`` hold the two steps;
+the worker's folder is named relative to the dump folder, and an absolute
+path gives "input stream error"):
 6,942 violations in one worker of 4 x 4 um, of which::
 
    1102  Rect Only on M3        464  Min Area on M2
@@ -479,4 +482,12 @@ wires over changed cells and the round gave 0 violations; compare found
 for the rule, 18 and 2 for moved and resized cells, 0 by the router's own
 choice, and 1 net (``_175_``) whose statements all stayed and to which the
 router added two min-area patches on M4.
+
+eco-10 is ``make eco-kit ECO_ROUND=kept`` with that rule on the block: the
+same edit and repair as eco-9, 4,244 kept nets rewired for wires over
+changed cells, 15,158 nets rewired in all, 97,145 kept without guides, 25
+clock nets routed again, 15,183 nets to route. Its first iteration ended at
+34,525 violations (28 min 43 s, 38.2 GB peak; eco-9 23,591 on 10,939 nets,
+eco-5 38,980 on every net). The run was ended in its second iteration, when
+the session closed; whether it reaches 0 is not known yet.
 

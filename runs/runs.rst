@@ -680,3 +680,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - eco-10
+     - ``make eco-kit ECO_ROUND=kept`` with kept nets over changed cells rewired (4,244 more, 15,183 nets to route): 34,525 violations after iteration 0 (28 min 43 s, 38.2 GB); ended in iteration 1 when the session closed
+     -
+     -
+     -
+     -
+     - 34,525
+     -
+     -
+     - route_eco.rst
