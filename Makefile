@@ -121,7 +121,7 @@ handoff: $(if $(filter eco,$(HANDOFF_DB)),eco-kit,finish)
 	mkdir -p $(HANDOFF)/eco
 	cp $(dir $(HANDOFF_ODB))6_final.gds $(HANDOFF)/ide_tx.gds
 	cp $(dir $(HANDOFF_ODB))6_final.v $(HANDOFF)/ide_tx.v
-	cp eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl eco/def_wires.py flow/eco_route.tcl $(HANDOFF)/eco/
+	cp eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl eco/ripup_pass.tcl eco/def_wires.py flow/eco_route.tcl $(HANDOFF)/eco/
 	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast; do \
 	  spef=$(HANDOFF_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
@@ -195,7 +195,7 @@ check-eco-changes-faults: kit-update
 check-eco-wires:
 	mkdir -p build/eco/reports
 	$(PYTHON) eco/def_wires.py compare --frozen $(FROZEN_DEF) --eco $(ECO_DEF) $(CELL_LEF_ARGS) \
-	  --list-own build/eco/reports/rewired_own_choice.txt
+	  --routed-again $(ECO_RIPUP_NETS) --list-own build/eco/reports/rewired_own_choice.txt
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(FROZEN_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF)
 
 # The comparison passes on a Vt twin in place and a moved cell, and must
@@ -243,6 +243,18 @@ kept-wire-study:
 	grep 'Completing 100%' $(STUDY)/readback_rcx.log
 	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def $(CELL_LEF_ARGS)
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(STUDY_DB).def --eco $(STUDY)/round.def --tech-lef $(TECH_LEF)
+	# the round's first route ended after iteration 0, then one further pass
+	rm -f $(STUDY)/round_pass.nets
+	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round_pass ECO_DRT_END_ITER=0 ECO_GUIDES_OUT=$(CURDIR)/$(STUDY)/round_pass.guide \
+	  $(STUDY_RUN) | tee $(STUDY)/round_pass.log | grep '^eco:\|^study:'
+	set -o pipefail; PASS_ODB=$(STUDY)/round_pass.odb PASS_DEF=$(STUDY)/round_pass.def PASS_GUIDES=$(STUDY)/round_pass.guide \
+	  PASS_REPORT=$(STUDY)/round_pass.drc.rpt PASS_NUMBER=1 PASS_THREADS=4 PASS_NETS=$(STUDY)/round_pass.nets \
+	  openroad -exit -no_splash eco/ripup_pass.tcl | tee $(STUDY)/round_pass1.log | grep '^pass'
+	grep -q '^pass 1: 0 violations after detailed route' $(STUDY)/round_pass1.log
+	if $(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round_pass.def $(CELL_LEF_ARGS); then \
+	  echo "kept-wire-study: the nets of the further pass were not found without their list"; exit 1; fi
+	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round_pass.def $(CELL_LEF_ARGS) \
+	  --routed-again $(STUDY)/round_pass.nets
 
 eco-checks: check-banned check-eco-changes
 	$(MAKE) check-vt ODB=$(ECO_ODB)
@@ -253,6 +265,7 @@ eco-checks: check-banned check-eco-changes
 .PHONY: eco-kit eco-kit-trial eco-own-checks
 
 STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl flow/eco_route.tcl eco/def_wires.py \
+  eco/ripup_pass.tcl \
   flow/hooks/final_report.tcl
 $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
 
@@ -261,7 +274,18 @@ $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
 # kept wires of the rest and estimates the repair with the updated wire RC;
 # it does not converge on this block yet (runs/route_eco.rst).
 ECO_ROUND ?= all
-STAMP_EXTRA_ecokit = $(filter kept,$(ECO_ROUND))
+# On the round over kept wires, the first detailed route may end at
+# ECO_FIRST_END_ITER and ECO_RIPUP_PASSES further passes (eco/ripup_pass.tcl)
+# then route again the nets named in or near a violation left, each in a
+# session of its own, to iteration ECO_RIPUP_END_ITER.
+ECO_RIPUP_PASSES ?= 0
+ECO_FIRST_END_ITER ?= 64
+ECO_RIPUP_END_ITER ?= 64
+ECO_RIPUP_MARGIN ?= 1.0
+ECO_KEPT = $(filter kept,$(ECO_ROUND))
+STAMP_EXTRA_ecokit = $(ECO_KEPT)$(if $(ECO_KEPT), $(ECO_RIPUP_PASSES) $(ECO_FIRST_END_ITER) $(ECO_RIPUP_END_ITER) $(ECO_RIPUP_MARGIN))
+ECO_GUIDES = $(ECO_RESULTS)/eco_route.guide
+ECO_RIPUP_NETS = $(ECO_RESULTS)/ripup_nets.txt
 
 eco-kit: $(FLOW_STAMPS)/ecokit.done
 
@@ -269,9 +293,18 @@ $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 	$(WIRE_RC_CMD)
 	mkdir -p build/eco/reports
+	rm -f $(ECO_GUIDES) $(ECO_RIPUP_NETS) $(ECO_RESULTS)/6_1_fill.odb.drc.rpt*
 	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
-	  ECO_ROUTE=$(if $(filter kept,$(ECO_ROUND)),kept,all) ECO_WIRE_RC=$(if $(filter kept,$(ECO_ROUND)),1,0) \
+	  ECO_ROUTE=$(if $(ECO_KEPT),kept,all) ECO_WIRE_RC=$(if $(ECO_KEPT),1,0) \
+	  $(if $(ECO_KEPT),ECO_DRT_END_ITER=$(ECO_FIRST_END_ITER) ECO_GUIDES_OUT=$(CURDIR)/$(ECO_GUIDES)) \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/kit_eco.log
+	touch $(ECO_RIPUP_NETS)
+	set -o pipefail; for pass in $$(seq 1 $(if $(ECO_KEPT),$(ECO_RIPUP_PASSES),0)); do \
+	  PASS_ODB=$(ECO_RESULTS)/6_1_fill.odb PASS_GUIDES=$(ECO_GUIDES) PASS_REPORT=$(ECO_RESULTS)/6_1_fill.odb.drc.rpt \
+	    PASS_NUMBER=$$pass PASS_MARGIN=$(ECO_RIPUP_MARGIN) PASS_END_ITER=$(ECO_RIPUP_END_ITER) \
+	    PASS_THREADS=$(FLOW_CORES) PASS_NETS=$(ECO_RIPUP_NETS) \
+	    openroad -exit -no_splash eco/ripup_pass.tcl 2>&1 | tee build/eco/reports/ripup_pass$$pass.log || exit 1; \
+	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
 	  LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC_updated.tcl \

@@ -116,6 +116,6 @@ Hand-off views
    * - constraints, one per mode and corner
      - ide_tx_func_slow.sdc, ide_tx_func_fast.sdc, ide_tx_shift_slow.sdc, ide_tx_shift_fast.sdc
    * - the kit-update ECO and its derivation
-     - eco/kit_update.py, eco/kit_eco.tcl, eco/extract_spef.tcl (the extraction in a session of its own), eco/def_wires.py (the updated wire RC of the round over kept wires), eco/eco_route.tcl (the ECO's route)
+     - eco/kit_update.py, eco/kit_eco.tcl, eco/extract_spef.tcl (the extraction in a session of its own), eco/ripup_pass.tcl (a further route of the nets in or near a violation left, in a session of its own), eco/def_wires.py (the updated wire RC of the round over kept wires), eco/eco_route.tcl (the ECO's route)
 
 The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 299 ps of the block's own tree at SS (195 ps at FF), ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.

@@ -12,6 +12,9 @@ compare: sorts every signal net of the ECO's DEF against the frozen DEF into
   units of) a new, moved or resized cell, which the ECO rewires too. A net
   whose routing statements all stay and to which the router only added
   patches (RECT) is counted apart as kept with patches, and does not fail.
+  With --routed-again, the nets that a further pass of the ECO routed again
+  because they were named in, or lay near, a violation the route left
+  (eco/ripup_pass.tcl) are counted apart as well.
   Exit status 1 when any other net whose cells and pins are unchanged was
   rewired, unless --allow-rewired says how many may be.
 
@@ -297,6 +300,10 @@ def compare(args):
     counts = collections.Counter()
     kept_with_cause = collections.Counter()
     own = []
+    again = set()
+    for path in args.routed_again:
+        with open(path) as handle:
+            again.update(line.strip() for line in handle if line.strip())
     for name, (pins, use, shapes) in sorted(nets_b.items()):
         if use in ("POWER", "GROUND"):
             continue
@@ -326,6 +333,8 @@ def compare(args):
             cause = "non-default rule, routed again"
         if cause is None and footprints and over_cells(nets_a[name][2], footprints, 60):
             cause = "wire on M1 or M2 over a changed cell"
+        if cause is None and name in again:
+            cause = "near a violation the route left, routed again by a further pass"
         if cause is None:
             cause = "router's own choice"
             own.append(name)
@@ -518,6 +527,8 @@ def main():
     one.add_argument("--cell-lef", action="append", default=[],
                      help="cell LEF for the footprints of changed cells (repeat for each); a net whose "
                           "M1 or M2 wire lies over one is counted apart, as the ECO rewires it")
+    one.add_argument("--routed-again", action="append", default=[],
+                     help="file of the names of the nets that a further pass of the ECO routed again")
     one.add_argument("--list-own", help="file for the names of the nets the router rewired by its own choice")
     two = sub.add_parser("wire-rc")
     two.add_argument("--frozen", required=True)

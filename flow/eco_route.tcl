@@ -215,6 +215,15 @@ dict for {name -} $kept_before {
 }
 puts "eco: wires of [dict size $saved] nets of Vt swaps saved, $restored put back after the global route, [llength $lost] other nets lost their wires there"
 
+# The guides of every net, for a later pass that routes again the nets left
+# in violation (eco/ripup_pass.tcl): the router keeps its design between two
+# detailed_route calls of one session, so that pass runs in a session of its
+# own and reads them from ECO_GUIDES_OUT.
+if {!$route_all && [info exists ::env(ECO_GUIDES_OUT)] && $::env(ECO_GUIDES_OUT) ne ""} {
+  write_guides $::env(ECO_GUIDES_OUT)
+  puts "eco: guides of the global route written to $::env(ECO_GUIDES_OUT)"
+}
+
 # The incremental global route leaves a guide on every net, and the detailed
 # router routes every net that has one. Only nets without wires keep their
 # guides.
