@@ -287,13 +287,39 @@ STAMP_EXTRA_ecokit = $(ECO_KEPT)$(if $(ECO_KEPT), $(ECO_RIPUP_PASSES) $(ECO_FIRS
 ECO_GUIDES = $(ECO_RESULTS)/eco_route.guide
 ECO_RIPUP_NETS = $(ECO_RESULTS)/ripup_nets.txt
 
+# The round over kept wires routes the changed nets around the kept wires of
+# the rest, so some come out longer than the repair's estimates (eco-11: one
+# net 10 ps over the 320 ps slew limit, setup +4.0 ps at SS). ECO_REPAIR_ROUND=1
+# then runs the same round again on its own routed database: the frozen
+# database's place is taken by the first round's (6_1_fill_round1.odb), no
+# banned instance is left, and the repair works on the extracted wires of
+# every net it does not change. Its reports go to build/eco/reports/repair.
+ECO_REPAIR_ROUND ?= $(if $(ECO_KEPT),1,0)
+STAMP_EXTRA_ecokit += $(ECO_REPAIR_ROUND)
+define eco_repair_round
+	set -o pipefail; if [ "$(ECO_REPAIR_ROUND)" = 1 ]; then \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_round1.odb && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill_round1.sdc && \
+	  for f in $(ECO_RESULTS)/6_1_fill.odb.drc.rpt*; do [ -e "$$f" ] && mv "$$f" "$${f/6_1_fill.odb/6_1_fill_round1.odb}"; done; \
+	  mkdir -p build/eco/reports/repair && \
+	  ECO_IN=$(ECO_RESULTS)/6_1_fill_round1.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=build/eco/reports/repair \
+	    ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' ECO_ROUTE=kept ECO_WIRE_RC=1 \
+	    openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/repair/kit_eco.log; \
+	fi
+endef
+
+# the repair round alone, on the first round's database (6_1_fill.odb)
+.PHONY: eco-repair-round
+eco-repair-round:
+	$(eco_repair_round)
+
 eco-kit: $(FLOW_STAMPS)/ecokit.done
 
 $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 	$(WIRE_RC_CMD)
 	mkdir -p build/eco/reports
-	rm -f $(ECO_GUIDES) $(ECO_RIPUP_NETS) $(ECO_RESULTS)/6_1_fill.odb.drc.rpt*
+	rm -f $(ECO_GUIDES) $(ECO_RIPUP_NETS) $(ECO_RESULTS)/6_1_fill.odb.drc.rpt* $(ECO_RESULTS)/6_1_fill_round1.*
 	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  ECO_ROUTE=$(if $(ECO_KEPT),kept,all) ECO_WIRE_RC=$(if $(ECO_KEPT),1,0) \
 	  $(if $(ECO_KEPT),ECO_DRT_END_ITER=$(ECO_FIRST_END_ITER) ECO_GUIDES_OUT=$(CURDIR)/$(ECO_GUIDES)) \
@@ -305,6 +331,7 @@ $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	    PASS_THREADS=$(FLOW_CORES) PASS_NETS=$(ECO_RIPUP_NETS) \
 	    openroad -exit -no_splash eco/ripup_pass.tcl 2>&1 | tee build/eco/reports/ripup_pass$$pass.log || exit 1; \
 	done
+	$(eco_repair_round)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
 	  LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC_updated.tcl \

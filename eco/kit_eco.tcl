@@ -161,7 +161,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   dict set eco_before [$inst getName] [list $master {*}[$inst getLocation]]
   dict set eco_pins [$inst getName] [eco_pin_nets $inst]
-  if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![dict exists $banned $master]} {
+  # cells of an earlier round's replacements (eco_banned_*) are counted
+  # apart, as count_changes counts them
+  if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![dict exists $banned $master]
+      && ![string match eco_banned_* [$inst getName]]} {
     incr kept_before
   }
 }

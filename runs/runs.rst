@@ -690,3 +690,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - study-5
+     - the example design's round with its first route ended after iteration 0 (44 violations), then one further pass: a second ``detailed_route`` in the same session repeated the same 44 to iteration 64; ``eco/ripup_pass.tcl`` in a session of its own routed again the 19 nets named and 320 within 1 um from the round's guides: 0 violations in 3 iterations; compare fails without the pass's net list (180 rewired by no other cause) and passes with it (``make kept-wire-study``)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
