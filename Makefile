@@ -199,18 +199,21 @@ check-eco-wires:
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(FROZEN_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF)
 
 # The comparison passes on a Vt twin in place and a moved cell, and must
-# fail on a net rewired although its cells and pins are unchanged; the
+# fail on a net rewired although its cells and pins are unchanged and on a
+# net left without wires; the
 # spacing check passes on a new wire at twice the clock rule's spacing and
 # must fail on one at the layer's own spacing.
 check-eco-wires-faults:
 	$(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_good.def
 	if $(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_bad.def; then \
 	  echo "check-eco-wires: a rewired net was not found"; exit 1; fi
+	if $(PYTHON) eco/def_wires.py compare --frozen tests/def_wires/frozen.def --eco tests/def_wires/eco_open.def; then \
+	  echo "check-eco-wires: a net without wires was not found"; exit 1; fi
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen tests/def_wires/frozen_ndr.def --eco tests/def_wires/eco_ndr_good.def \
 	  --tech-lef $(TECH_LEF)
 	if $(PYTHON) eco/def_wires.py ndr-spacing --frozen tests/def_wires/frozen_ndr.def --eco tests/def_wires/eco_ndr_bad.def \
 	  --tech-lef $(TECH_LEF); then echo "check-eco-wires: a wire within the clock rule's spacing was not found"; exit 1; fi
-	@echo "check-eco-wires-faults: 4 passed, 0 failed"
+	@echo "check-eco-wires-faults: 5 passed, 0 failed"
 
 # The router over kept wires on the platform's small example design, routed
 # by the stock flow under build/study: the kept wires as the router reads
@@ -243,6 +246,13 @@ kept-wire-study:
 	grep 'Completing 100%' $(STUDY)/readback_rcx.log
 	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round.def $(CELL_LEF_ARGS)
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(STUDY_DB).def --eco $(STUDY)/round.def --tech-lef $(TECH_LEF)
+	# a second round on the round's own database: its kept nets have no
+	# guides, and the nets rewired over changed cells get none from the
+	# incremental global route; the round must stop on them (study-6)
+	if STUDY_CASE=round STUDY_OUT=$(STUDY)/round_again STUDY_IN=$(STUDY)/round.odb openroad -no_init -no_splash -exit \
+	  eco/kept_wire_study.tcl > $(STUDY)/round_again.log 2>&1; then \
+	  echo "kept-wire-study: the second round did not stop on nets without wires or guides"; exit 1; fi
+	grep 'nets have neither wires nor a guide' $(STUDY)/round_again.log
 	# the round's first route ended after iteration 0, then one further pass
 	rm -f $(STUDY)/round_pass.nets
 	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round_pass ECO_DRT_END_ITER=0 ECO_GUIDES_OUT=$(CURDIR)/$(STUDY)/round_pass.guide \
@@ -271,8 +281,10 @@ $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
 
 # ECO_ROUND=all (release 1.0) routes every signal net again on the ECO's
 # placement. ECO_ROUND=kept routes only the nets of changed cells over the
-# kept wires of the rest and estimates the repair with the updated wire RC;
-# it does not converge on this block yet (runs/route_eco.rst).
+# kept wires of the rest, estimates the repair with the updated wire RC and
+# then repairs once more on its own routed database; on this block its first
+# round routes to 0 (eco-11) and its repair round stops on nets left without
+# guides (eco-12, runs/route_eco.rst).
 ECO_ROUND ?= all
 # On the round over kept wires, the first detailed route may end at
 # ECO_FIRST_END_ITER and ECO_RIPUP_PASSES further passes (eco/ripup_pass.tcl)
@@ -332,11 +344,20 @@ $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	    openroad -exit -no_splash eco/ripup_pass.tcl 2>&1 | tee build/eco/reports/ripup_pass$$pass.log || exit 1; \
 	done
 	$(eco_repair_round)
+	$(eco_finish)
+	touch $@
+
+# the flow's final report and GDS of the ECO database (6_1_fill.odb)
+define eco_finish
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns_updated.rules \
 	  LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC_updated.tcl \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl do-6_report do-gds
-	touch $@
+endef
+
+.PHONY: eco-finish
+eco-finish:
+	$(eco_finish)
 
 # edits and repair only, with an unrouted database under build/eco/trial
 eco-kit-trial: kit-update

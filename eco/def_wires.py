@@ -15,8 +15,10 @@ compare: sorts every signal net of the ECO's DEF against the frozen DEF into
   With --routed-again, the nets that a further pass of the ECO routed again
   because they were named in, or lay near, a violation the route left
   (eco/ripup_pass.tcl) are counted apart as well.
-  Exit status 1 when any other net whose cells and pins are unchanged was
-  rewired, unless --allow-rewired says how many may be.
+  Exit status 1 when a signal net with two or more pins has no wire at all
+  (an open that the detailed router passes over when the net has no guide),
+  or when any other net whose cells and pins are unchanged was rewired,
+  unless --allow-rewired says how many may be.
 
 ndr-spacing: the wire segments of every rewired or new net against those of
   the kept nets with a non-default rule: a segment nearer than the rule's
@@ -300,6 +302,7 @@ def compare(args):
     counts = collections.Counter()
     kept_with_cause = collections.Counter()
     own = []
+    opens = []
     again = set()
     for path in args.routed_again:
         with open(path) as handle:
@@ -309,6 +312,10 @@ def compare(args):
             continue
         if not shapes and len(pins) < 2:
             counts["no wire (fewer than two pins)"] += 1
+            continue
+        if not shapes:
+            opens.append(name)
+            counts["no wire although two or more pins (open)"] += 1
             continue
         if name not in nets_a:
             cause = "new net"
@@ -352,6 +359,10 @@ def compare(args):
         with open(args.list_own, "w") as handle:
             handle.write("".join(f"{n}\n" for n in own))
     allowed = args.allow_rewired
+    if opens:
+        print(f"def_wires: FAIL, {len(opens)} signal nets with two or more pins have no wire: "
+              + " ".join(opens[:10]))
+        return 1
     if len(own) > allowed:
         print(f"def_wires: FAIL, {len(own)} nets whose cells and pins are unchanged were rewired "
               f"(allowed {allowed})")

@@ -251,6 +251,29 @@ foreach net [$block getNets] {
 }
 puts "eco: guides taken off $unguided routed nets; [llength $ndr_nets] nets with a non-default rule routed again"
 
+# Every signal net with two or more pins must now have wires or a guide:
+# the detailed router routes only nets with guides and passes over the rest
+# in silence. The incremental global route gives guides only to the nets it
+# holds as changed; a net rewired for its wire over a changed cell is not
+# one, and keeps a guide only while the database holds the guides of the
+# block's own route. On a database that an earlier round wrote, whose kept
+# nets have none, such nets would be left open (eco-12: 20 nets; neither a
+# pin taken off and put back nor grt::add_net_to_route made the global
+# route give them guides, study-6).
+set unguided_open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+      || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unguided_open [$net getName]
+  }
+}
+if {[llength $unguided_open] > 0} {
+  error "eco: [llength $unguided_open] nets have neither wires nor a guide: [lrange $unguided_open 0 9]"
+}
+
 # the flow's own detailed route
 set end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 64}]
 set drc_step [expr {[info exists ::env(ECO_DRC_STEP)] ? $::env(ECO_DRC_STEP) : 5}]

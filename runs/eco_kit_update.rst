@@ -636,5 +636,8 @@ cause of the diverging route over kept wires was found later: the ECO's
 session extracted the frozen database itself, and the extraction rewrote
 every routed wire before the route (runs/route_eco.rst, "The cause"). The
 released database is not affected, since its round destroys every signal
-wire before the route; the round over kept wires has not yet routed to 0 on
-this block (runs/route_eco.rst, eco-9 and eco-10).
+wire before the route. The round over kept wires has since routed the
+update to 0 violations (eco-11) and its repair round met the slew limit with
+setup at +28.0 ps (eco-12), but 20 nets of that repair round were left
+without wires, so it has no signed-off database yet (runs/route_eco.rst,
+eco-11, eco-12, se4).

@@ -491,3 +491,173 @@ clock nets routed again, 15,183 nets to route. Its first iteration ended at
 eco-5 38,980 on every net). The run was ended in its second iteration, when
 the session closed; whether it reaches 0 is not known yet.
 
+
+The round to 0 (eco-11)
+-----------------------
+
+eco-11 is eco-10 run again to its end (``make eco-kit ECO_ROUND=kept``, 8
+threads, alone): the same edit, repair and nets, 15,183 to route. Pin
+access took 10 min 23 s, then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - eco-11 violations
+     - eco-11 time
+     - eco-5 violations (whole-block route)
+   * - 0
+     - 34,525
+     - 37 min 19 s
+     - 38,980
+   * - 1
+     - 3,394
+     - 38 min 17 s
+     - 6,639
+   * - 2
+     - 1,898
+     - 14 min 24 s
+     - 5,585
+   * - 3
+     - 155
+     - 7 min 57 s
+     - 130
+   * - 4
+     - 24
+     - 1 min 26 s
+     - 6
+   * - 5 to 7
+     - 14, 13, 13
+     - 11 s each
+     -
+   * - 8
+     - 1
+     - 3 min 47 s
+     -
+   * - 9
+     - 0
+     - 7 s
+     - 0 after 25 iterations
+
+The detailed route took 1 h 43 min 58 s after pin access, at 38.9 GB peak
+(eco-5: 1 h 14 min 51 s, 35.1 GB), and ``make eco-kit`` 2 h 18 min 25 s
+with 39.8 GB at most. The first two iterations sweep the whole die either
+way and took longer over kept wires than over none: keeping the wires does
+not make this block's ECO route cheaper. (eco-10, the same database up to
+iteration 0, took 28 min 43 s there, so the time of one sweep varies by a
+quarter on this machine.) The report of iteration 5 named 14 violations,
+all between two nets, 3 shorts on M2 and 11 end-of-line and spacing
+violations on M2, M3 and M5 in five 20 um bins; the router mended them in
+its ``stubborn tiles`` iteration (8) and the next.
+
+Against the frozen final DEF (``eco/def_wires.py compare`` with the cell
+LEFs, every signal net):
+
+::
+
+   signal nets in the ECO DEF: 112311
+     kept: 97205
+     kept, with patches (RECT) added by the router: 54
+     no wire (fewer than two pins): 8
+     rewired: cell moved: 428
+     rewired: cell resized: 40
+     rewired: new net: 2030
+     rewired: non-default rule, routed again: 19
+     rewired: pins changed: 8342
+     rewired: wire on M1 or M2 over a changed cell: 4185
+     kept although cell resized: 3
+     kept although pins changed: 71
+   def_wires: PASS, 0 nets whose cells and pins are unchanged were rewired (allowed 0)
+
+Of the 25 clock nets with the rule, 6 came out of their route again with
+exactly their frozen wires, and the spacing check of every new wire against
+them passed. The 54 kept nets with patches keep every frozen statement and
+carry added min-area patches only.
+
+The timing on the new wires with the updated rules was worse than eco-5's:
+setup +4.0 ps at SS (eco-5 +15.4), the round path +11.5 ps (+17.5), hold
++10.2 ps at FF (+9.6), and one net over the 320 ps slew limit (330.2 ps at
+four pins of ``g_unit[3].g_middle``; eco-5 none). The worst setup path now
+runs through ``u_cipher/_15000_`` (NAND2x2) driving 32.7 fF: the changed
+nets find their way around kept wires and come out longer than the
+Steiner estimates that the repair worked on, where eco-5 routed all nets
+together. The ECO therefore runs a repair round on its own routed database.
+
+The repair round (eco-12)
+-------------------------
+
+``make eco-repair-round`` (``ECO_REPAIR_ROUND=1``, now part of ``make
+eco-kit`` on the round over kept wires) runs ``eco/kit_eco.tcl`` again with
+the first round's routed database in the frozen database's place: its
+extraction in a session of its own read +4.0 ps at SS and the same four
+pins at 330 ps, exactly eco-11's figures in its own session. No banned
+instance was left. ``repair_design`` put 2 buffers on the one slow net,
+``repair_timing -setup`` with its 30 ps margin took 24 endpoints to +30.8 ps
+on the extracted wires by resizing 10 cells (4 up, 6 Vt), and no hold
+repair was needed. The route then had 16 instances changed (6 Vt swaps in
+place, 4 cells whose input moved to a buffer's net), 36 nets rewired, 14
+kept nets over changed cells, the 25 clock nets with their rule: 41 nets.
+
+::
+
+   iteration   0     1    2    3    4
+   violations  143   6    1    1    0
+   time        28 min 1 s, 28 min 31 s, 24 s, 7 s, 28 s
+
+Pin access took 11 min 0 s and the detailed route 57 min 33 s, at 38.9 GB
+peak; the session took 1 h 21 min 17 s. Even for 41 nets the router's first
+two iterations visit the whole die. On the new wires (updated rules,
+functional view):
+
+::
+
+   eco: after     func  slow       28.0      34.7      34.8     123.8
+   eco: after     func  fast      144.2       9.8     469.5     349.1
+   eco: after func slew 0 cap 0
+
+(setup, hold, round path and GHASH loop in ps). The session's own
+change count printed "2 added, 4040 removed": it counted the first round's
+replacement cells among the cells before the edits but not after them;
+``eco/kit_eco.tcl`` now counts them apart. That edit was saved while the
+session ran, and ``openroad`` reads its script as it goes: after the last
+report the session read the shifted file, stopped on a line of it and
+``make`` returned 2. The database had been written and the timing after the
+edits reported before that, both by the script as it was when the session
+started.
+
+The sign-off run on eco-12 (se4, ``signoff run signoff/ide_tx_eco.toml
+--release``) found the database open::
+
+   FAIL  parasitics   0 of 3 items passed, 487 s
+         fail SS: 20 of 112305 loaded nets have no or partial parasitics (unrouted or open?): ...
+   FAIL  lvs          6 of 7 items passed, 1414 s
+         fail opens: 20 of 112315 nets open: u_framer/_4140_ (u_framer/_8010_/B on M1 at
+         17.352 102.798 um does not reach u_framer/_8004_/B), lookup_substream[3] ...
+
+In the ECO DEF those 20 nets (among them ``u_framer/_4140_`` with 10 pins,
+three leaf clock nets and two scan-enable leaf nets) have no wire at all;
+in eco-11's DEF every net with two or more pins has wires. They are nets
+that the repair round rewired without changing their cells, chiefly for
+wires over changed cells. The incremental global route gives guides only
+to the nets it holds as changed, and such a net kept a guide in the first
+round only because the frozen database still held the guides of the
+block's own route. The first round takes the guides off every kept net, so
+in the second round these nets had neither wire nor guide, and the detailed
+router passes over a net without guides in silence: its count of 0 was
+true of the nets it routed. ``check-eco-wires`` had passed eco-12 too,
+because ``eco/def_wires.py compare`` filed a net without wires by its
+cause; it now fails a signal net with two or more pins and no wire (20 on
+eco-12), and ``check-eco-wires-faults`` holds a planted open (5 cases).
+
+study-6 repeats it on the example design: a second round on the first
+round's database rewired 42 nets and routed 22. Neither taking a pin off
+and putting it back nor ``grt::add_net_to_route`` on the rewired nets made
+the incremental global route give them guides. ``flow/eco_route.tcl`` now
+stops before the detailed route when a signal net with two or more pins has
+neither wires nor a guide (on study-6: "22 nets have neither wires nor a
+guide"), and ``make kept-wire-study`` expects that stop. The mend is still
+to be made: the second round needs guides for those nets, for instance the
+first round's own guides (``ECO_GUIDES_OUT``, written by ``write_guides``)
+read back for the nets that the global route left without one. Until then
+the round over kept wires has no database that meets the slew limit with
+every net routed, and the ECO keeps routing the whole block (ECO_ROUND=all).

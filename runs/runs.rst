@@ -700,3 +700,33 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - eco-11
+     - ``make eco-kit ECO_ROUND=kept`` (eco-10 to its end): 34,525, 3,394, 1,898, 155, 24, 14, 13, 13, 1, 0 violations in iterations 0 to 9, detailed route 1 h 43 min 58 s after 10 min 23 s of pin access, 38.9 GB peak, make 2 h 18 min 25 s; 97,205 nets kept exactly, 54 kept with patches, 0 rewired by the router's own choice; setup +4.0 ps at SS, hold +10.2 ps at FF, round path +11.5 ps, one net at 330.2 ps slew (limit 320)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
+   * - eco-12
+     - ``make eco-repair-round`` on eco-11's database: 2 buffers on the slow net, 10 cells resized (4 up, 6 Vt), 41 nets routed: 143, 6, 1, 1, 0 violations in iterations 0 to 4 (57 min 33 s after 11 min 0 s of pin access, 38.9 GB); setup +28.0 ps at SS, hold +9.8 ps at FF, round path +34.8 ps, no slew or capacitance violation; but 20 nets rewired without a changed cell were left with neither wire nor guide and were not routed (se4); the session ended with status 1 on its script's tail, edited while it ran, after it had written the database and its reports
+     - +28.0
+     -
+     - +9.8
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
+   * - study-6
+     - a second round on the example design's round database: 42 nets rewired, 22 routed, 22 left with neither wire nor guide and passed over by the router ("0 violations"); a pin taken off and put back, and ``grt::add_net_to_route``, gave them no guide; the round now stops on them ("22 nets have neither wires nor a guide"), which ``make kept-wire-study`` expects
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
