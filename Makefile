@@ -248,11 +248,12 @@ kept-wire-study:
 	$(PYTHON) eco/def_wires.py ndr-spacing --frozen $(STUDY_DB).def --eco $(STUDY)/round.def --tech-lef $(TECH_LEF)
 	# a second round on the round's own database: its kept nets have no
 	# guides, and the nets rewired over changed cells get none from the
-	# incremental global route; the round must stop on them (study-6)
-	if STUDY_CASE=round STUDY_OUT=$(STUDY)/round_again STUDY_IN=$(STUDY)/round.odb openroad -no_init -no_splash -exit \
-	  eco/kept_wire_study.tcl > $(STUDY)/round_again.log 2>&1; then \
-	  echo "kept-wire-study: the second round did not stop on nets without wires or guides"; exit 1; fi
-	grep 'nets have neither wires nor a guide' $(STUDY)/round_again.log
+	# incremental global route, so the round routes the block globally again
+	# for them (study-6); every net is routed and no other net rewired
+	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round_again STUDY_IN=$(STUDY)/round.odb \
+	  openroad -no_init -no_splash -exit eco/kept_wire_study.tcl | tee $(STUDY)/round_again.log | grep '^eco:\|^study:'
+	grep 'had no guide from the incremental global route' $(STUDY)/round_again.log
+	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY)/round.def --eco $(STUDY)/round_again.def $(CELL_LEF_ARGS)
 	# the round's first route ended after iteration 0, then one further pass
 	rm -f $(STUDY)/round_pass.nets
 	set -o pipefail; STUDY_CASE=round STUDY_OUT=$(STUDY)/round_pass ECO_DRT_END_ITER=0 ECO_GUIDES_OUT=$(CURDIR)/$(STUDY)/round_pass.guide \
@@ -283,8 +284,8 @@ $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
 # placement. ECO_ROUND=kept routes only the nets of changed cells over the
 # kept wires of the rest, estimates the repair with the updated wire RC and
 # then repairs once more on its own routed database; on this block its first
-# round routes to 0 (eco-11) and its repair round stops on nets left without
-# guides (eco-12, runs/route_eco.rst).
+# round routes to 0 (eco-11), and its repair round is not signed off yet
+# (eco-12 left 20 nets open, since mended; runs/route_eco.rst).
 ECO_ROUND ?= all
 # On the round over kept wires, the first detailed route may end at
 # ECO_FIRST_END_ITER and ECO_RIPUP_PASSES further passes (eco/ripup_pass.tcl)

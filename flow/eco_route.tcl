@@ -215,6 +215,45 @@ dict for {name -} $kept_before {
 }
 puts "eco: wires of [dict size $saved] nets of Vt swaps saved, $restored put back after the global route, [llength $lost] other nets lost their wires there"
 
+# Rewired nets that the incremental global route did not hold as changed get
+# no guide from it, and keep one only while the database holds the guides of
+# the block's own route (eco-12, study-6). On a database that an earlier
+# round wrote, the global route is run again over the whole block for them;
+# the kept nets lose the guides it gives them below.
+proc eco_open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+        || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+set open_nets [eco_open_nets $block]
+if {[llength $open_nets] > 0 && !$route_all} {
+  set wired_before 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr wired_before
+    }
+  }
+  global_route
+  set wired_after 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr wired_after
+    }
+  }
+  if {$wired_after != $wired_before} {
+    error "eco: the global route for nets without guides changed the wires of [expr {$wired_before - $wired_after}] nets"
+  }
+  puts "eco: [llength $open_nets] rewired nets had no guide from the incremental global route; the global route was run again for them"
+}
+
 # The guides of every net, for a later pass that routes again the nets left
 # in violation (eco/ripup_pass.tcl): the router keeps its design between two
 # detailed_route calls of one session, so that pass runs in a session of its
@@ -260,16 +299,7 @@ puts "eco: guides taken off $unguided routed nets; [llength $ndr_nets] nets with
 # nets have none, such nets would be left open (eco-12: 20 nets; neither a
 # pin taken off and put back nor grt::add_net_to_route made the global
 # route give them guides, study-6).
-set unguided_open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
-      || [llength [$net getGuides]] > 0} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend unguided_open [$net getName]
-  }
-}
+set unguided_open [eco_open_nets $block]
 if {[llength $unguided_open] > 0} {
   error "eco: [llength $unguided_open] nets have neither wires nor a guide: [lrange $unguided_open 0 9]"
 }

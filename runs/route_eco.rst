@@ -626,7 +626,8 @@ edits reported before that, both by the script as it was when the session
 started.
 
 The sign-off run on eco-12 (se4, ``signoff run signoff/ide_tx_eco.toml
---release``) found the database open::
+--release``) found the database open; 17 checks had passed and the rest
+had not run when it was stopped after 38 minutes::
 
    FAIL  parasitics   0 of 3 items passed, 487 s
          fail SS: 20 of 112305 loaded nets have no or partial parasitics (unrouted or open?): ...
@@ -653,11 +654,13 @@ study-6 repeats it on the example design: a second round on the first
 round's database rewired 42 nets and routed 22. Neither taking a pin off
 and putting it back nor ``grt::add_net_to_route`` on the rewired nets made
 the incremental global route give them guides. ``flow/eco_route.tcl`` now
-stops before the detailed route when a signal net with two or more pins has
-neither wires nor a guide (on study-6: "22 nets have neither wires nor a
-guide"), and ``make kept-wire-study`` expects that stop. The mend is still
-to be made: the second round needs guides for those nets, for instance the
-first round's own guides (``ECO_GUIDES_OUT``, written by ``write_guides``)
-read back for the nets that the global route left without one. Until then
-the round over kept wires has no database that meets the slew limit with
-every net routed, and the ECO keeps routing the whole block (ECO_ROUND=all).
+does two things. When rewired nets have no guide after the incremental
+global route, it runs the global route again over the whole block, checks
+that no net lost its wires in it, and the kept nets then lose the guides
+it gave them as before; and it stops before the detailed route if any
+signal net with two or more pins still has neither wires nor a guide (on
+study-6 before the first mend: "22 nets have neither wires nor a guide").
+On study-6 the second round then routed 44 nets to 0 violations, every net
+with two or more pins has wires, and against the first round's DEF 391
+nets were kept exactly and none rewired by the router's own choice;
+``make kept-wire-study`` runs that case.

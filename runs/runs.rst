@@ -721,7 +721,27 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      - route_eco.rst
    * - study-6
-     - a second round on the example design's round database: 42 nets rewired, 22 routed, 22 left with neither wire nor guide and passed over by the router ("0 violations"); a pin taken off and put back, and ``grt::add_net_to_route``, gave them no guide; the round now stops on them ("22 nets have neither wires nor a guide"), which ``make kept-wire-study`` expects
+     - a second round on the example design's round database: 42 nets rewired, 22 routed, 22 left with neither wire nor guide and passed over by the router ("0 violations"); a pin taken off and put back, and ``grt::add_net_to_route``, gave them no guide; with a check the round stopped on them ("22 nets have neither wires nor a guide"); with the global route run again for them, 44 nets routed to 0 violations, no net without wires, 391 kept exactly, 0 rewired by the router's own choice (``make kept-wire-study``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - se4
+     - ``signoff run signoff/ide_tx_eco.toml -j 8 --release`` on eco-12, beside its own checks: parasitics and lvs failed on 20 nets without wires (opens), 17 checks passed (slack 42 of 42, equiv, electrical, corners, bench, sdc and others); stopped after 38 minutes, before rtl, mutants, drc and the rest, to give the machine to eco-13
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - own-eco12
+     - ``make eco-own-checks ECO_CLOCK_CHECK=0`` on eco-12 beside se4: no banned instance, 0.04% touched beyond the replacements (44 cells), SLVT 8.0%, all eight scan chains (8,250 flops), floorplan 0 failures, idle power 11.94% with gate-level tx_busy_pct 100.00; all passed, on a database with 20 open nets (the power figures read their partial parasitics); clock check not run
      -
      -
      -

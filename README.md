@@ -6,7 +6,7 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 The routed block from the final database of finish-ru4-3, the third routed pass, drawn by `make picture`.
 
-Both databases are signed off, and this is release 1.0. The release run built them with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, in two parts on one build folder. rel-1 rebuilt the frozen block bit for bit (every database equals that of the third pass, finish-ru4-3) and rel-2 went on through the late kit update by ECO, whose database equals eco-5's. The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the ECO database (31 checks passed, rel-2), and every own check passed on both. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. Two items stay open. The ECO's round over kept wires, which would keep the frozen wires of every net whose cells and pins did not change, is not signed off, so the ECO routes every signal net again (repair_stage in signoff/pending). Its first round now routes the kit update to 0 violations over kept wires (eco-11: 97,205 nets kept exactly, 0 rewired by the router's own choice), but leaves one net 10 ps over the 320 ps slew limit and setup at +4.0 ps; a repair round on its own routed database meets both (eco-12: +28.0 ps at SS, no slew violation), but left 20 nets without wires, which the sign-off run found open (se4). The round now stops on such nets instead of passing them to the router (runs/route_eco.rst). The clk skew at SS misses its 60 ps build target (72.6 ps, within the 80 ps limit). Each figure below names its run, recorded in runs/.
+Both databases are signed off, and this is release 1.0. The release run built them with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, in two parts on one build folder. rel-1 rebuilt the frozen block bit for bit (every database equals that of the third pass, finish-ru4-3) and rel-2 went on through the late kit update by ECO, whose database equals eco-5's. The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the ECO database (31 checks passed, rel-2), and every own check passed on both. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. Two items stay open. The ECO's round over kept wires, which would keep the frozen wires of every net whose cells and pins did not change, is not signed off, so the ECO routes every signal net again (repair_stage in signoff/pending). Its first round now routes the kit update to 0 violations over kept wires (eco-11: 97,205 nets kept exactly, 0 rewired by the router's own choice), but leaves one net 10 ps over the 320 ps slew limit and setup at +4.0 ps; a repair round on its own routed database meets both (eco-12: +28.0 ps at SS, no slew violation), but left 20 nets without wires, which the sign-off run found open (se4). The round now runs the global route again for such nets and stops on any net left without wires or guides; that mend routes every net on the example design (study-6) and is not yet signed off on the block (runs/route_eco.rst). The clk skew at SS misses its 60 ps build target (72.6 ps, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
 Version: 1.0. The release run ran at commit 3cd1bbd (rel-1) and at commit 90d3fa6 (rel-2), which differ only in run records. The frozen block's figures come from rel-1, the ECO database's from rel-2 and, for the round-path reserve, from own-eco5 on eco-5, which is the same database. They are recorded in runs/release.rst and runs/eco_kit_update.rst.
 
@@ -40,7 +40,7 @@ The size is twice the first estimate because the table S-boxes were chosen for t
 
 ## Late kit update
 
-`make kit-update` derives the update from the installed kit (132 banned cells, wire capacitance up 10% on M1 to M3 and 6% on M4 to M7), and `make eco-kit` takes it by ECO on the frozen final database. On the updated kit the frozen block still passes timing, slew and drop (eco-base): the update costs the worst setup path 23.4 ps (+46.4 to +23.0 ps) and the round path 22.3 ps (+73.3 to +51.0 ps). The ECO (eco-5) replaced all 7,845 banned instances (5,825 Vt twins in place, 1,162 AND4 and 858 OR4 rebuilt from two gates), touched 0.03% of the cells beyond them, and routed the whole block again on the new placement, because the detailed router diverged over kept wires. `make eco-kit ECO_ROUND=kept` runs the round over kept wires instead: the frozen database extracted in a session of its own, only the nets of changed cells, of exchanged pins, of the clock rule and of kept wires over changed cells rewired, the repair estimated with the updated wire RC, then a repair round on the routed result. Its first round routed to 0 in 10 iterations (eco-11: detailed route 1 h 44 min and 38.9 GB against eco-5's 1 h 15 min and 35.1 GB), and its repair round took setup to +28.0 ps and the round path to +34.8 ps (eco-12, against +15.4 and +17.5 ps in eco-5), but 20 of its nets were left open, so it is not signed off (runs/route_eco.rst). On the updated kit the ECO database has +15.4 ps at SS and +9.6 ps of hold at FF, and its round path is down to +17.5 ps. runs/eco_kit_update.rst has the three cases side by side.
+`make kit-update` derives the update from the installed kit (132 banned cells, wire capacitance up 10% on M1 to M3 and 6% on M4 to M7), and `make eco-kit` takes it by ECO on the frozen final database. On the updated kit the frozen block still passes timing, slew and drop (eco-base): the update costs the worst setup path 23.4 ps (+46.4 to +23.0 ps) and the round path 22.3 ps (+73.3 to +51.0 ps). The ECO (eco-5) replaced all 7,845 banned instances (5,825 Vt twins in place, 1,162 AND4 and 858 OR4 rebuilt from two gates), touched 0.03% of the cells beyond them, and routed the whole block again on the new placement, because the detailed router diverged over kept wires. `make eco-kit ECO_ROUND=kept` runs the round over kept wires instead: the frozen database extracted in a session of its own, only the nets of changed cells, of exchanged pins, of the clock rule and of kept wires over changed cells rewired, the repair estimated with the updated wire RC, then a repair round on the routed result. Its first round routed to 0 in 10 iterations (eco-11: detailed route 1 h 44 min and 38.9 GB against eco-5's 1 h 15 min and 35.1 GB), and its repair round took setup to +28.0 ps and the round path to +34.8 ps (eco-12, against +15.4 and +17.5 ps in eco-5), but 20 of its nets were left open (se4); with the mend for them it is not yet signed off (runs/route_eco.rst). On the updated kit the ECO database has +15.4 ps at SS and +9.6 ps of hold at FF, and its round path is down to +17.5 ps. runs/eco_kit_update.rst has the three cases side by side.
 
 ## Layout of the repository
 
@@ -77,8 +77,8 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make eco` | the repair stage on the routed block (port buffers, slew, hold) into a database of its own, routed whole again |
 | `make picture` | the picture above, from the final DEF |
 | `make kit-update` | the banned cells, layer RC and extraction rules of the late kit update, derived from the installed kit under build/eco/kit |
-| `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; `ECO_ROUND=kept` routes over kept wires and then runs a repair round (its repair round stops on this block on nets left without guides); `ECO_RIPUP_PASSES=n` adds passes that route again, each in a session of its own, the nets in or near a violation that the route left (eco/ripup_pass.tcl) |
+| `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; `ECO_ROUND=kept` routes over kept wires and then runs a repair round (not signed off on this block yet); `ECO_RIPUP_PASSES=n` adds passes that route again, each in a session of its own, the nets in or near a violation that the route left (eco/ripup_pass.tcl) |
 | `make eco-repair-round`, `make eco-finish` | the repair round alone on the first round's database, and the flow's final report and GDS of the ECO database |
 | `make check-eco-wires`, `make check-eco-wires-faults` | the ECO's signal nets against the frozen final DEF (kept, kept with the router's patches, or rewired and why: new net, pins changed, cell moved or resized, clock rule, wire over a changed cell, routed again by a further pass, router's own choice; a net with two or more pins and no wire fails) and new wires against the clock rule's spacing, for the round over kept wires; both checks on planted faults |
-| `make kept-wire-study`, `make router-check ODB=...` | the round over kept wires on the platform's example design, built under build/study, with the read-back after an in-session extraction, a round cut short and mended by one further pass, and a second round that must stop on nets without guides; the detailed router's own check of a database as it reads it (eco/worker_dump.tcl and eco/worker_run.tcl read the violations of one worker of a route, runs/route_eco.rst) |
+| `make kept-wire-study`, `make router-check ODB=...` | the round over kept wires on the platform's example design, built under build/study, with the read-back after an in-session extraction, a round cut short and mended by one further pass, and a second round on the first round's database; the detailed router's own check of a database as it reads it (eco/worker_dump.tcl and eco/worker_run.tcl read the violations of one worker of a route, runs/route_eco.rst) |
 | `make eco-checks`, `make eco-own-checks`, `make check-eco-changes-faults` | banned instances, macro and pin places and the share of cells touched by the ECO, every own check on the ECO database, and the change check on planted faults |
