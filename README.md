@@ -40,7 +40,7 @@ The size is twice the first estimate because the table S-boxes were chosen for t
 
 ## Late kit update
 
-`make kit-update` derives the update from the installed kit (132 banned cells, wire capacitance up 10% on M1 to M3 and 6% on M4 to M7), and `make eco-kit` takes it by ECO on the frozen final database. On the updated kit the frozen block still passes timing, slew and drop (eco-base): the update costs the worst setup path 23.4 ps (+46.4 to +23.0 ps) and the round path 22.3 ps (+73.3 to +51.0 ps). The ECO (eco-5) replaced all 7,845 banned instances (5,825 Vt twins in place, 1,162 AND4 and 858 OR4 rebuilt from two gates), touched 0.03% of the cells beyond them, and routed the whole block again on the new placement, because the detailed router diverged over kept wires. `make eco-kit ECO_ROUND=kept` runs the round over kept wires instead: the frozen database extracted in a session of its own, only the nets of changed cells, of exchanged pins, of the clock rule and of kept wires over changed cells rewired, the repair estimated with the updated wire RC, then a repair round on the routed result. Its first round routed to 0 in 10 iterations (eco-11: detailed route 1 h 44 min and 38.9 GB against eco-5's 1 h 15 min and 35.1 GB), and its repair round took setup to +28.0 ps and the round path to +34.8 ps (eco-12, against +15.4 and +17.5 ps in eco-5), but 20 of its nets were left open (se4); with the mend for them it is not yet signed off (runs/route_eco.rst). On the updated kit the ECO database has +15.4 ps at SS and +9.6 ps of hold at FF, and its round path is down to +17.5 ps. runs/eco_kit_update.rst has the three cases side by side.
+`make kit-update` derives the update from the installed kit (132 banned cells, wire capacitance up 10% on M1 to M3 and 6% on M4 to M7), and `make eco-kit` takes it by ECO on the frozen final database. On the updated kit the frozen block still passes timing, slew and drop (eco-base): the update costs the worst setup path 23.4 ps (+46.4 to +23.0 ps) and the round path 22.3 ps (+73.3 to +51.0 ps). The ECO (eco-5) replaced all 7,845 banned instances (5,825 Vt twins in place, 1,162 AND4 and 858 OR4 rebuilt from two gates), touched 0.03% of the cells beyond them, and routed the whole block again on the new placement; the round over kept wires diverged then, because the ECO's own extraction had rewritten the kept wires (dbg-1). `make eco-kit ECO_ROUND=kept` runs the round over kept wires instead: the frozen database extracted in a session of its own, only the nets of changed cells, of exchanged pins, of the clock rule and of kept wires over changed cells rewired, the repair estimated with the updated wire RC, then a repair round on the routed result. Its first round routed to 0 in 10 iterations (eco-11: detailed route 1 h 44 min and 38.9 GB against eco-5's 1 h 15 min and 35.1 GB), and its repair round took setup to +28.0 ps and the round path to +34.8 ps (eco-12, against +15.4 and +17.5 ps in eco-5), but 20 of its nets were left open (se4); with the mend for them it is not yet signed off (runs/route_eco.rst). On the updated kit the ECO database has +15.4 ps at SS and +9.6 ps of hold at FF, and its round path is down to +17.5 ps. runs/eco_kit_update.rst has the three cases side by side.
 
 ## Layout of the repository
 
