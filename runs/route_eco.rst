@@ -667,10 +667,10 @@ nets were kept exactly and none rewired by the router's own choice;
 
 eco-13 is the repair round again on eco-11's database with that mend
 (``make eco-repair-round ECO_ROUND=kept``): the same repair (2 buffers, 10
-cells resized), 36 nets rewired, and the 20 nets without a guide from the
+cells resized) and 36 nets rewired, 20 of them without a guide from the
 incremental global route ("eco: 20 rewired nets had no guide from the
-incremental global route; the global route was run again for them"), so 61
-nets to route. The detailed route ran 272, 7, 1 and 0 violations in
+incremental global route; the global route was run again for them"); with
+the 25 clock nets with their rule, 61 nets to route. The detailed route ran 272, 7, 1 and 0 violations in
 iterations 0 to 3 (28 min 14 s, 30 min 40 s, then under two minutes; 39.0
 GB peak, pin access 10 min 52 s). Its database, extraction and timing after
 the route had not been written when the work was landed, so no DEF check,

@@ -751,7 +751,7 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      - route_eco.rst
    * - eco-13
-     - ``make eco-repair-round ECO_ROUND=kept`` on eco-11's database with the global route run again for rewired nets without guides: 20 such nets, 61 nets to route; 272, 7, 1, 0 violations in iterations 0 to 3 (28 min 14 s, 30 min 40 s, then under two minutes; 39.0 GB peak); its database and timing not yet written when the work was landed, not checked or signed off
+     - ``make eco-repair-round ECO_ROUND=kept`` on eco-11's database with the global route run again for rewired nets without guides: 36 nets rewired, 20 of them without guides, 61 nets to route with the clock nets; 272, 7, 1, 0 violations in iterations 0 to 3 (28 min 14 s, 30 min 40 s, then under two minutes; 39.0 GB peak); its database and timing not yet written when the work was landed, not checked or signed off
      -
      -
      -
