@@ -266,6 +266,18 @@ kept-wire-study:
 	  echo "kept-wire-study: the nets of the further pass were not found without their list"; exit 1; fi
 	$(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round_pass.def $(CELL_LEF_ARGS) \
 	  --routed-again $(STUDY)/round_pass.nets
+	# the round at 8 threads writes the same database as at 4
+	set -o pipefail; STUDY_CASE=round STUDY_THREADS=8 STUDY_OUT=$(STUDY)/round_8 $(STUDY_RUN) > $(STUDY)/round_8.log 2>&1
+	cmp $(STUDY)/round.odb $(STUDY)/round_8.odb
+	cmp $(STUDY)/round.def $(STUDY)/round_8.def
+	# the same edits with release 1.0's whole-block route (ECO_ROUTE=all)
+	set -o pipefail; STUDY_CASE=round ECO_ROUTE=all STUDY_OUT=$(STUDY)/round_all $(STUDY_RUN) \
+	  | tee $(STUDY)/round_all.log | grep '^eco:\|^study:'
+	grep -q '^study: round .*, 0 violations, 0 nets without wires' $(STUDY)/round_all.log
+	if $(PYTHON) eco/def_wires.py compare --frozen $(STUDY_DB).def --eco $(STUDY)/round_all.def $(CELL_LEF_ARGS) \
+	    > $(STUDY)/round_all.compare.txt; then \
+	  echo "kept-wire-study: the whole-block route kept every net's wires"; exit 1; fi
+	grep -i 'kept\|rewired' $(STUDY)/round_all.compare.txt | head -20
 
 eco-checks: check-banned check-eco-changes
 	$(MAKE) check-vt ODB=$(ECO_ODB)
@@ -275,10 +287,20 @@ eco-checks: check-banned check-eco-changes
 # block or a script of the ECO changes.
 .PHONY: eco-kit eco-kit-trial eco-own-checks
 
-STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl flow/eco_route.tcl eco/def_wires.py \
-  eco/ripup_pass.tcl \
-  flow/hooks/final_report.tcl
-$(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/finish.sum
+# Two stamps, so that a repair round or final report that was stopped starts
+# again from the first round's database: ecoround1 (edits, repair, first
+# route) and ecokit (repair round, final report and GDS).
+STAMP_INPUTS_ecoround1 = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl flow/eco_route.tcl \
+  eco/def_wires.py eco/ripup_pass.tcl
+STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/ecoround1.sum flow/hooks/final_report.tcl
+# The ECO's sessions run with nothing large beside them (the detailed route
+# holds about 39 GB), so they take more threads than the flow's stages. The
+# example design's round gave the same database, byte for byte, at 2, 4 and
+# 8 threads (study-7; kept-wire-study compares 4 and 8); the count is pinned
+# and named in the stamp all the same.
+ECO_CORES ?= 12
+$(FLOW_STAMPS)/ecoround1.sum: $(FLOW_STAMPS)/finish.sum
+$(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/ecoround1.sum
 
 # ECO_ROUND=all (release 1.0) routes every signal net again on the ECO's
 # placement. ECO_ROUND=kept routes only the nets of changed cells over the
@@ -296,7 +318,7 @@ ECO_FIRST_END_ITER ?= 64
 ECO_RIPUP_END_ITER ?= 64
 ECO_RIPUP_MARGIN ?= 1.0
 ECO_KEPT = $(filter kept,$(ECO_ROUND))
-STAMP_EXTRA_ecokit = $(ECO_KEPT)$(if $(ECO_KEPT), $(ECO_RIPUP_PASSES) $(ECO_FIRST_END_ITER) $(ECO_RIPUP_END_ITER) $(ECO_RIPUP_MARGIN))
+STAMP_EXTRA_ecoround1 = $(ECO_CORES) $(ECO_KEPT)$(if $(ECO_KEPT), $(ECO_RIPUP_PASSES) $(ECO_FIRST_END_ITER) $(ECO_RIPUP_END_ITER) $(ECO_RIPUP_MARGIN))
 ECO_GUIDES = $(ECO_RESULTS)/eco_route.guide
 ECO_RIPUP_NETS = $(ECO_RESULTS)/ripup_nets.txt
 
@@ -304,36 +326,43 @@ ECO_RIPUP_NETS = $(ECO_RESULTS)/ripup_nets.txt
 # the rest, so some come out longer than the repair's estimates (eco-11: one
 # net 10 ps over the 320 ps slew limit, setup +4.0 ps at SS). ECO_REPAIR_ROUND=1
 # then runs the same round again on its own routed database: the frozen
-# database's place is taken by the first round's (6_1_fill_round1.odb), no
-# banned instance is left, and the repair works on the extracted wires of
-# every net it does not change. Its reports go to build/eco/reports/repair.
+# database's place is taken by the first round's (6_1_fill_round1.odb, kept
+# by the ecoround1 stamp), no banned instance is left, and the repair works
+# on the extracted wires of every net it does not change. Its reports go to
+# build/eco/reports/repair.
 ECO_REPAIR_ROUND ?= $(if $(ECO_KEPT),1,0)
-STAMP_EXTRA_ecokit += $(ECO_REPAIR_ROUND)
-define eco_repair_round
+STAMP_EXTRA_ecoround1 += $(ECO_REPAIR_ROUND)
+STAMP_EXTRA_ecokit = $(ECO_REPAIR_ROUND)
+define eco_keep_round1
 	set -o pipefail; if [ "$(ECO_REPAIR_ROUND)" = 1 ]; then \
 	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_round1.odb && \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill_round1.sdc && \
 	  for f in $(ECO_RESULTS)/6_1_fill.odb.drc.rpt*; do [ -e "$$f" ] && mv "$$f" "$${f/6_1_fill.odb/6_1_fill_round1.odb}"; done; \
+	fi; true
+endef
+define eco_repair_round
+	set -o pipefail; if [ "$(ECO_REPAIR_ROUND)" = 1 ]; then \
+	  test -f $(ECO_RESULTS)/6_1_fill_round1.odb || { echo "eco: no first-round database 6_1_fill_round1.odb"; exit 1; }; \
 	  mkdir -p build/eco/reports/repair && \
 	  ECO_IN=$(ECO_RESULTS)/6_1_fill_round1.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=build/eco/reports/repair \
-	    ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' ECO_ROUTE=kept ECO_WIRE_RC=1 \
+	    ECO_THREADS=$(ECO_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' ECO_ROUTE=kept ECO_WIRE_RC=1 \
 	    openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/repair/kit_eco.log; \
 	fi
 endef
 
-# the repair round alone, on the first round's database (6_1_fill.odb)
+# the repair round alone, on the first round's database (6_1_fill_round1.odb)
 .PHONY: eco-repair-round
 eco-repair-round:
 	$(eco_repair_round)
 
 eco-kit: $(FLOW_STAMPS)/ecokit.done
 
-$(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
+$(FLOW_STAMPS)/ecoround1.done: $(FLOW_STAMPS)/ecoround1.sum $(FLOW_STAMPS)/finish.done
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 	$(WIRE_RC_CMD)
 	mkdir -p build/eco/reports
 	rm -f $(ECO_GUIDES) $(ECO_RIPUP_NETS) $(ECO_RESULTS)/6_1_fill.odb.drc.rpt* $(ECO_RESULTS)/6_1_fill_round1.*
-	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_THREADS=$(ECO_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  ECO_ROUTE=$(if $(ECO_KEPT),kept,all) ECO_WIRE_RC=$(if $(ECO_KEPT),1,0) \
 	  $(if $(ECO_KEPT),ECO_DRT_END_ITER=$(ECO_FIRST_END_ITER) ECO_GUIDES_OUT=$(CURDIR)/$(ECO_GUIDES)) \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/reports/kit_eco.log
@@ -341,9 +370,13 @@ $(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/finish.done
 	set -o pipefail; for pass in $$(seq 1 $(if $(ECO_KEPT),$(ECO_RIPUP_PASSES),0)); do \
 	  PASS_ODB=$(ECO_RESULTS)/6_1_fill.odb PASS_GUIDES=$(ECO_GUIDES) PASS_REPORT=$(ECO_RESULTS)/6_1_fill.odb.drc.rpt \
 	    PASS_NUMBER=$$pass PASS_MARGIN=$(ECO_RIPUP_MARGIN) PASS_END_ITER=$(ECO_RIPUP_END_ITER) \
-	    PASS_THREADS=$(FLOW_CORES) PASS_NETS=$(ECO_RIPUP_NETS) \
+	    PASS_THREADS=$(ECO_CORES) PASS_NETS=$(ECO_RIPUP_NETS) \
 	    openroad -exit -no_splash eco/ripup_pass.tcl 2>&1 | tee build/eco/reports/ripup_pass$$pass.log || exit 1; \
 	done
+	$(eco_keep_round1)
+	touch $@
+
+$(FLOW_STAMPS)/ecokit.done: $(FLOW_STAMPS)/ecokit.sum $(FLOW_STAMPS)/ecoround1.done
 	$(eco_repair_round)
 	$(eco_finish)
 	touch $@
@@ -363,7 +396,7 @@ eco-finish:
 # edits and repair only, with an unrouted database under build/eco/trial
 eco-kit-trial: kit-update
 	$(WIRE_RC_CMD)
-	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_SKIP_ROUTE=1 ECO_THREADS=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	set -o pipefail; ECO_IN=$(FROZEN_ODB) ECO_SKIP_ROUTE=1 ECO_THREADS=$(ECO_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  ECO_WIRE_RC=$(if $(filter kept,$(ECO_ROUND)),1,0) \
 	  openroad -exit -no_splash eco/kit_eco.tcl 2>&1 | tee build/eco/trial/kit_eco.log
 

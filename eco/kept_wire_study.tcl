@@ -11,7 +11,8 @@
 #                        global route: nets that lose their wires at its end.
 #   STUDY_CASE=round     Vt swaps, resized cells and two gates whose inputs'
 #                        nets are exchanged, then the ECO's own route
-#                        (flow/eco_route.tcl), into STUDY_OUT.odb and .def.
+#                        (flow/eco_route.tcl), into STUDY_OUT.odb and .def;
+#                        ECO_ROUTE=all routes every signal net again.
 # Each case ends with a line 'study: <case> ...' that the Makefile reads.
 
 proc study_setting {name default} {
@@ -165,4 +166,4 @@ if {$case eq "vtswap"} {
 source [file join [file dirname [info script]] .. flow eco_route.tcl]
 write_db $out.odb
 write_def $out.def
-puts "study: round $swapped swapped, $resized resized, $exchanged with inputs exchanged, [detailed_route_num_drvs] violations"
+puts "study: round $swapped swapped, $resized resized, $exchanged with inputs exchanged, [detailed_route_num_drvs] violations, [unwired] nets without wires"
