@@ -675,3 +675,25 @@ iterations 0 to 3 (28 min 14 s, 30 min 40 s, then under two minutes; 39.0
 GB peak, pin access 10 min 52 s). Its database, extraction and timing after
 the route had not been written when the work was landed, so no DEF check,
 sign-off run or own check has read it yet.
+
+The whole round over kept wires on a new machine (eco-14)
+---------------------------------------------------------
+
+rebuild-2 made the frozen block again from an empty build (every database
+equal to finish-ru4-3 by md5), and eco-14 ran ``make eco-kit
+ECO_ROUND=kept`` on it, with the ECO's sessions at 12 threads
+(``ECO_CORES``; the example design's round writes the same database at 2,
+4 and 8 threads, study-7). Both rounds repeat the earlier runs' violation
+counts: the first round eco-11's (34,525 ... 0 in iterations 0 to 9) and
+the repair round, with the global route run again for its 20 rewired nets
+without guides, 272, 7, 1, 1, 0. The detailed routes took 41 min 20 s and
+23 min 16 s (eco-11 and eco-13 at 8 threads: 1 h 43 min 58 s and about an
+hour), and the whole ``make eco-kit`` 1 h 39 min 25 s at 42.3 GB. After
+the repair round, on its own extraction with the updated rules: setup
++28.0 ps at SS, hold +9.8 ps at FF, round path +34.8 ps, no slew or
+capacitance violation. ``make check-eco-wires`` passed: 97,185 nets kept
+exactly, 54 with the router's patches only, none rewired by the router's
+own choice, no signal net with two or more pins left without wires; and
+``make eco-checks`` passed (0 banned, 0.04% touched, SLVT 8.0%). The
+sign-off run, the ECO's other own checks, the clock and reserve checks and
+the hand-off views have not been run on eco-14: the session ended first.

@@ -760,3 +760,33 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - rebuild-2
+     - ``make finish`` from an empty build on a new machine, 8 threads, 2 h 28 min 25 s (detailed route step 1 h 35 min 40 s, 37.7 GB peak): 1_2_yosys.v, 3_place.odb, 4_cts.odb, 5_1_grt.odb, 5_route.odb, 6_final.odb, .def and .v equal to finish-ru4-3 by md5, so its figures are finish-ru4-3's (not measured again)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - study-7
+     - ``make kept-wire-study`` with two more cases: the round at 2 and 8 threads wrote the same database and DEF as at 4, byte for byte; the same edits with the whole-block route (``ECO_ROUTE=all``) routed 431 nets to 0 violations with no net left without wires
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
+   * - eco-14
+     - ``make eco-kit ECO_ROUND=kept`` on rebuild-2's frozen database, 12 threads, alone, 1 h 39 min 25 s, 42.3 GB max RSS. First round: 9,912 cells changed, 15,183 nets routed, 34,525, 3,394, 1,898, 155, 24, 14, 13, 13, 1, 0 violations in iterations 0 to 9 (eco-11's sequence), pin access 5 min 16 s, detailed route 41 min 20 s, 41.3 GB peak; setup +4.0 ps at SS, 4 pins over the slew limit. Repair round: 2 buffers, 10 resized, 36 nets rewired (20 given guides by the global route run again), 61 nets routed: 272, 7, 1, 1, 0 in iterations 0 to 4, pin access 4 min 14 s, detailed route 23 min 16 s, 39.9 GB; after: setup +28.0 ps at SS, hold +9.8 ps at FF, round path +34.8 ps, GHASH +123.8 ps, no slew or capacitance violation (own extraction, updated rules). check-eco-wires PASS: 97,185 kept exactly, 54 kept with patches, rewired 8,342 pins changed, 2,032 new, 428 cell moved, 52 cell resized, 4,193 wire over a changed cell, 19 clock rule, 0 by the router's own choice, no net without wires; ndr-spacing PASS. eco-checks PASS: 0 banned, 0.04% touched, SLVT 8.0%. Not signed off: no sign-off run, own checks beyond eco-checks, handoff or before-and-after table yet
+     - +28.0
+     -
+     - +9.8
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
