@@ -302,13 +302,12 @@ ECO_CORES ?= 12
 $(FLOW_STAMPS)/ecoround1.sum: $(FLOW_STAMPS)/finish.sum
 $(FLOW_STAMPS)/ecokit.sum: $(FLOW_STAMPS)/ecoround1.sum
 
-# ECO_ROUND=all (release 1.0) routes every signal net again on the ECO's
-# placement. ECO_ROUND=kept routes only the nets of changed cells over the
+# ECO_ROUND=kept (release 1.1) routes only the nets of changed cells over the
 # kept wires of the rest, estimates the repair with the updated wire RC and
-# then repairs once more on its own routed database; on this block its first
-# round routes to 0 (eco-11), and its repair round is not signed off yet
-# (eco-12 left 20 nets open, since mended; runs/route_eco.rst).
-ECO_ROUND ?= all
+# then repairs once more on its own routed database (eco-14; runs/route_eco.rst).
+# ECO_ROUND=all (release 1.0, eco-5) routes every signal net again on the
+# ECO's placement.
+ECO_ROUND ?= kept
 # On the round over kept wires, the first detailed route may end at
 # ECO_FIRST_END_ITER and ECO_RIPUP_PASSES further passes (eco/ripup_pass.tcl)
 # then route again the nets named in or near a violation left, each in a
@@ -402,7 +401,8 @@ eco-kit-trial: kit-update
 
 # own checks on the ECO database, with its parasitics from the updated rules
 # The round-path reserve is a figure at freeze, which the update spends, so
-# it is not judged here.
+# it is not judged here. On the round over kept wires, the kept and rewired
+# nets are checked against the frozen final DEF too (check-eco-wires).
 ECO_SPEF_SLOW = $(ECO_SIGNOFF_OUT)/parasitics/SS.spef
 ECO_SPEF_FAST = $(ECO_SIGNOFF_OUT)/parasitics/FF.spef
 
@@ -410,7 +410,7 @@ ECO_SPEF_FAST = $(ECO_SIGNOFF_OUT)/parasitics/FF.spef
 # run that writes the parasitics it reads.
 ECO_CLOCK_CHECK ?= 1
 
-eco-own-checks: check-banned check-eco-changes
+eco-own-checks: check-banned check-eco-changes $(if $(ECO_KEPT),check-eco-wires)
 	$(MAKE) -k check-vt scan-shift $(if $(filter 1,$(ECO_CLOCK_CHECK)),clock-check) floorplan-check power ODB=$(ECO_ODB) \
 	  SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  POWER_BUILD=build/power-eco
