@@ -96,7 +96,7 @@ There are eight chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) are clocke
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block under build/handoff, from the database of the kit-update ECO, whose SPEF is extracted with the updated rules (``HANDOFF_DB=base`` writes those of the frozen block instead). The SDC files stand alone: each port budget is written as a plain delay at the port, which includes the block's mean clock arrival at that corner, so they source nothing and need no clock-tree data.
+``make handoff`` writes the views of the routed block under build/handoff, from the database of the kit-update ECO, whose SPEF is extracted with the updated rules (``HANDOFF_DB=base`` writes those of the frozen block instead). The SDC files stand alone: each port budget is written as a plain delay at the port, which includes the block's mean clock arrival at that corner, so they source nothing and need no clock-tree data. The kit-update ECO keeps the frozen route of every signal net whose cells and pins did not change (97,185 of 112,313 signal nets in release 1.1) and routes only the rest, so a later metal fix can start from the same wires; the clock tree's insertion delay moved by under 4 ps at either corner (302.1 ps at SS and 198.2 ps at FF on the ECO database).
 
 .. list-table::
    :header-rows: 1
@@ -118,4 +118,4 @@ Hand-off views
    * - the kit-update ECO and its derivation
      - eco/kit_update.py, eco/kit_eco.tcl, eco/extract_spef.tcl (the extraction in a session of its own), eco/ripup_pass.tcl (a further route of the nets in or near a violation left, in a session of its own), eco/def_wires.py (the updated wire RC of the round over kept wires), eco/eco_route.tcl (the ECO's route)
 
-The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 299 ps of the block's own tree at SS (195 ps at FF), ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.
+The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 302 ps of the block's own tree at SS (198 ps at FF) on the ECO database that the views come from (299 and 195 ps on the frozen block), ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.

@@ -524,52 +524,65 @@ Three cases
    * - target
      - frozen, installed kit
      - frozen, updated kit
-     - ECO, updated kit
+     - ECO routed whole (release 1.0), updated kit
+     - ECO over kept wires (release 1.1), updated kit
    * - setup, func at SS
      - +46.4 ps
      - +23.0 ps
      - +15.4 ps
+     - +28.0 ps
    * - setup, func at TT and FF (rst_n to tl_ready)
      - +119.4 ps, +145.2 ps
      - +118.0 ps, +144.4 ps
      - +118.3 ps, +144.5 ps
+     - +117.9 ps, +144.2 ps
    * - setup, shift at SS
      - +623.1 ps
      - +618.1 ps
      - +618.8 ps
+     - +618.1 ps
    * - hold at SS, TT and FF
      - +32.5, +14.7, +4.2 ps
      - +33.9, +15.7, +5.0 ps
      - +34.0, +17.8, +9.6 ps
+     - +34.7, +18.6, +9.8 ps
    * - slew and capacitance
      - met
      - met
      - met (worst slew 318.6 ps)
+     - met (worst slew 319.5 ps)
    * - round path and GHASH loop at SS (own check)
      - +73.3 ps, +192.9 ps
      - +51.0 ps, +167.1 ps
      - +17.5 ps, +172.0 ps
+     - +34.8 ps, +169.7 ps
    * - clk insertion at SS and FF (own check)
      - 298.7 ps, 194.6 ps
      - 301.9 ps, 197.6 ps
      - 302.1 ps, 198.0 ps
+     - 302.1 ps, 198.2 ps
    * - clk skew at SS and FF (own check)
      - 72.6 ps, 47.2 ps
      - 72.3 ps, 48.0 ps
      - 72.7 ps, 48.6 ps
+     - 73.1 ps, 49.1 ps
    * - static IR drop, VDD and VSS
      - 1.94%, 2.36%
      - 1.97%, 2.39%
      - 1.96%, 2.40%
+     - 1.96%, 2.39%
    * - power on the workload at TT
      - 92.76 mW
      - 93.57 mW
      - 93.44 mW
+     - 93.45 mW
    * - standard-cell idle power (own check)
      - 12.17%
      - 12.05%
      - 11.95%
+     - 11.95%
    * - gate-level tx_busy_pct (own check)
+     - 100.00
      - 100.00
      - 100.00
      - 100.00
@@ -577,11 +590,14 @@ Three cases
      - 13.8%
      - 13.8%
      - 8.0%
+     - 8.0%
    * - banned instances
      - none banned
      - 7,845
      - 0
+     - 0
    * - cells touched beyond the banned replacements
+     - 0.04% (44)
      -
      -
      - 0.03% (38)
@@ -589,20 +605,30 @@ Three cases
      - 698,891 um
      - 698,891 um
      - 700,243 um
+     - 700,320 um
    * - routing, DRC, LVS
      - passed
      - not run
+     - passed
      - passed
    * - runs
      - signoff-5, own-5
      - eco-base, own checks on its parasitics
      - se1, se1-rtl, own-eco5
+     - se5, own-eco14, clock-eco14, reserve-eco14
 
 The frozen block on the updated kit still meets every limit but the freeze
-reserve, which the update is allowed to spend. The ECO removes every banned
-cell at a further cost of 7.6 ps on the worst path and 33.5 ps on the round
-path, because the LVT and RVT twins of the banned SLVT x1 cells are slower
-and the block was routed again. The idle power case of the middle column
+reserve, which the update is allowed to spend. The ECO of release 1.0
+(eco-5, ``ECO_ROUND=all``) removes every banned cell at a further cost of
+7.6 ps on the worst path and 33.5 ps on the round path, because the LVT and
+RVT twins of the banned SLVT x1 cells are slower and the block was routed
+again. The ECO of release 1.1 (eco-14, ``ECO_ROUND=kept``, the last column)
+makes the same replacements, keeps the wires of 97,185 signal nets exactly
+and routes only the rest, with the repair estimated on the updated wire RC
+and a repair round on its own routed database: the worst path gains 12.6 ps
+and the round path 17.3 ps against eco-5, hold at FF 0.2 ps, and the worst
+slew comes 0.9 ps closer to its limit (runs/route_eco.rst, "Signed off:
+eco-14 against eco-5"). The idle power case of the middle column
 used the frozen netlist with eco-base's TT parasitics.
 
 Trial on the second routed pass
@@ -621,23 +647,23 @@ swapped cell, so changed nets are estimated from Steiner trees.
 Not checked
 -----------
 
-The ECO database has no ECO round of its own after the route, so the round
-path keeps the +17.5 ps it routed to. The release run (runs/release.rst)
-rebuilt this database from a clean checkout in rel-2, equal to eco-5 by
-md5, and signed it off with the release bars. The cell check was not tried on a moved
-pin or a changed outline. ``setRC_updated.tcl`` was compared with the
-platform's file and sourced by the ECO session, but the release's repair
-estimates changed nets with the platform's average wire RC, which the update
-leaves unchanged. The round over kept wires (``ECO_ROUND=kept``) scales it by
-the update's change per layer, weighted by the frozen route's wire on each
-layer (``build/eco/kit/wire_rc_updated.tcl``: signal capacitance x1.08235,
-clock x1.08243, eco-7); the released database was not made with it. The
-cause of the diverging route over kept wires was found later: the ECO's
-session extracted the frozen database itself, and the extraction rewrote
-every routed wire before the route (runs/route_eco.rst, "The cause"). The
-released database is not affected, since its round destroys every signal
-wire before the route. The round over kept wires has since routed the
-update to 0 violations (eco-11) and its repair round met the slew limit with
-setup at +28.0 ps (eco-12), but 20 nets of that repair round were left
-without wires, so it has no signed-off database yet (runs/route_eco.rst,
-eco-11, eco-12, se4).
+Release 1.0's ECO database (eco-5) has no ECO round of its own after the
+route, so its round path keeps the +17.5 ps it routed to; release 1.1's
+(eco-14) has one, the repair round on its own routed database, and its round
+path is +34.8 ps. The release run (runs/release.rst) rebuilt eco-5 from a
+clean checkout in rel-2, equal to eco-5 by md5, and signed it off with the
+release bars. The cell check was not tried on a moved pin or a changed
+outline. ``setRC_updated.tcl`` was compared with the platform's file and
+sourced by the ECO session. Release 1.0's repair estimates changed nets with
+the platform's average wire RC, which the update leaves unchanged; the round
+over kept wires (``ECO_ROUND=kept``, release 1.1) scales it by the update's
+change per layer, weighted by the frozen route's wire on each layer
+(``build/eco/kit/wire_rc_updated.tcl``: signal capacitance x1.08235, clock
+x1.08243, eco-7). The cause of the diverging route over kept wires was the
+ECO's session extracting the frozen database itself, which rewrote every
+routed wire before the route (runs/route_eco.rst, "The cause"); eco-5 is not
+affected, since its round destroys every signal wire before the route.
+Release 1.1's database (eco-14) was made by ``make eco-kit
+ECO_ROUND=kept`` on rebuild-2's frozen database and signed off by se5 with
+the release bars; whether a ``make signoff`` from a clean checkout makes it
+again byte for byte is recorded in runs/release.rst (rel-3).

@@ -697,3 +697,85 @@ own choice, no signal net with two or more pins left without wires; and
 ``make eco-checks`` passed (0 banned, 0.04% touched, SLVT 8.0%). The
 sign-off run, the ECO's other own checks, the clock and reserve checks and
 the hand-off views have not been run on eco-14: the session ended first.
+
+Signed off: eco-14 against eco-5
+--------------------------------
+
+se5 is ``signoff run signoff/ide_tx_eco.toml --release -j 12`` on eco-14's
+database, with repair_stage taken off signoff/pending first (``signoff
+lock``: LOCK PASS, since a row may be dropped). It ended in SIGNOFF PASS
+with 31 checks passed (antenna, rebuilt and levels not applicable) after 53
+min 48 s at 28.9 GB max RSS. own-eco14 ran ``make -k eco-own-checks
+ECO_CLOCK_CHECK=0`` beside it (all passed), and clock-eco14 and
+reserve-eco14 ran the clock check and the round-path reserve on se5's
+parasitics afterwards. The ECO of release 1.0 routed every signal net again
+(eco-5, signed off in se3 and again in rel-2); eco-14 keeps the wires of
+every net whose cells and pins did not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-5 (``ECO_ROUND=all``)
+     - eco-14 (``ECO_ROUND=kept``)
+   * - signal nets kept exactly, against the frozen final DEF
+     - none (every signal wire destroyed and routed again)
+     - 97,185, and 54 more with only the router's min-area patches added
+   * - nets rewired: pins changed, new, cell moved, cell resized, wire over a changed cell, clock rule, router's own choice
+     - all
+     - 8,342, 2,032, 428, 52, 4,193, 19, 0
+   * - detailed route (after pin access)
+     - 1 h 14 min 51 s, 25 iterations, 35.1 GB (8 threads)
+     - 41 min 20 s in 10 iterations, then the repair round's 23 min 16 s in 5 (12 threads); 41.3 and 39.9 GB peak
+   * - violations per iteration
+     - 38,980, 6,639, 5,585, 130, 6, ... 0 after 25
+     - 34,525, 3,394, 1,898, 155, 24, 14, 13, 13, 1, 0; repair round 272, 7, 1, 1, 0
+   * - whole ECO (``make eco-kit``)
+     - 1 h 58 min 30 s in rel-2 (8 threads, detailed route 1 h 34 min, 38.8 GB)
+     - 1 h 39 min 25 s, 42.3 GB max RSS
+   * - worst setup path, func at SS
+     - +15.4 ps (``u_keyslot/event_commit`` to a hold-off queue's head state)
+     - +28.0 ps (``u_cipher/digit_last`` to ``u_ctrgen.credits[3]``)
+   * - round path and GHASH loop at SS (own check)
+     - +17.5 ps, +172.0 ps
+     - +34.8 ps, +169.7 ps
+   * - hold at FF
+     - +9.6 ps
+     - +9.8 ps (``g_inject.u_round/round_key[75]`` to ``u_keyslot/stage2_count[2]/SI``)
+   * - worst slew at SS (limit 320 ps)
+     - 318.6 ps (an S-box input of ``g_unit[1]``)
+     - 319.5 ps (``g_unit[3].g_middle.u_round/_1715_/A``)
+   * - cells touched beyond the banned replacements
+     - 0.03% (38)
+     - 0.04% (44)
+   * - sign-off with the release bars
+     - SIGNOFF PASS, 31 checks (se3, rel-2)
+     - SIGNOFF PASS, 31 checks (se5)
+
+Iteration times of eco-14's first round: 16 min 33 s, 13 min 42 s, 5 min
+30 s, 3 min 2 s, 37 s, 5, 3 and 5 s, 1 min 23 s, 5 s; of its repair round:
+11 min 4 s, 11 min 38 s, 13, 4 and 13 s (``build/eco/reports/kit_eco.log``
+and ``build/eco/reports/repair/kit_eco.log``). se5's other figures lie
+within 1 ps, 0.01 points or 0.02% of eco-5's (runs/eco_kit_update.rst,
+"Three cases"): setup at TT and FF +117.9 and +144.2
+ps (rst_n to tl_ready), shift setup +618.1 ps, hold +34.7 ps at SS and
++18.6 ps at TT, static drop 1.96% on VDD and 2.39% on VSS, 93.45 mW on the
+workload at TT, wire length 700,320 um; rtl 7 of 7 (7,934 of 8,381
+registers proved, 447 of 25,880 compare points on 20,000 random cycles),
+equiv 8,257 of 8,257 registers, mutants 28 of 30 and 15 of 20, 0 opens in
+112,313 signal nets. The own checks: 0 banned instances, 0.04% touched, no
+macro or pin moved, SLVT 8.0%, eight scan chains with all 8,250 flops,
+floorplan 0 failures, idle power 11.95% (6.43 of 53.82 mW) with gate-level
+tx_busy_pct 100.00, clk insertion 302.1 ps at SS and 198.2 ps at FF, skew
+73.1 ps at SS (build target 60 ps missed, limit 80) and 49.1 ps at FF. The
+round-path reserve of 55 ps is a figure at freeze, which the update may
+spend, and is not judged on an ECO database (reserve-eco14 prints it as a
+miss, as it did for eco-5 at +17.5 ps).
+
+Keeping the wires does not make this block's ECO cheaper: the first two
+iterations sweep the whole die over kept wires as over none, and the two
+rounds together take about as long as eco-5's one at 8 threads. What it
+buys is the frozen route on 97,185 of 112,313 signal nets, and 12.6 ps of
+setup and 17.3 ps on the round path over eco-5, since the repair is
+estimated on the updated wire RC and run again on the routed wires. The
+worst slew is 0.5 ps from its limit (eco-5: 1.4 ps).

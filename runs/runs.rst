@@ -781,12 +781,52 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      - route_eco.rst
    * - eco-14
-     - ``make eco-kit ECO_ROUND=kept`` on rebuild-2's frozen database, 12 threads, alone, 1 h 39 min 25 s, 42.3 GB max RSS. First round: 9,912 cells changed, 15,183 nets routed, 34,525, 3,394, 1,898, 155, 24, 14, 13, 13, 1, 0 violations in iterations 0 to 9 (eco-11's sequence), pin access 5 min 16 s, detailed route 41 min 20 s, 41.3 GB peak; setup +4.0 ps at SS, 4 pins over the slew limit. Repair round: 2 buffers, 10 resized, 36 nets rewired (20 given guides by the global route run again), 61 nets routed: 272, 7, 1, 1, 0 in iterations 0 to 4, pin access 4 min 14 s, detailed route 23 min 16 s, 39.9 GB; after: setup +28.0 ps at SS, hold +9.8 ps at FF, round path +34.8 ps, GHASH +123.8 ps, no slew or capacitance violation (own extraction, updated rules). check-eco-wires PASS: 97,185 kept exactly, 54 kept with patches, rewired 8,342 pins changed, 2,032 new, 428 cell moved, 52 cell resized, 4,193 wire over a changed cell, 19 clock rule, 0 by the router's own choice, no net without wires; ndr-spacing PASS. eco-checks PASS: 0 banned, 0.04% touched, SLVT 8.0%. Not signed off: no sign-off run, own checks beyond eco-checks, handoff or before-and-after table yet
+     - ``make eco-kit ECO_ROUND=kept`` on rebuild-2's frozen database, 12 threads, alone, 1 h 39 min 25 s, 42.3 GB max RSS. First round: 9,912 cells changed, 15,183 nets routed, 34,525, 3,394, 1,898, 155, 24, 14, 13, 13, 1, 0 violations in iterations 0 to 9 (eco-11's sequence), pin access 5 min 16 s, detailed route 41 min 20 s, 41.3 GB peak; setup +4.0 ps at SS, 4 pins over the slew limit. Repair round: 2 buffers, 10 resized, 36 nets rewired (20 given guides by the global route run again), 61 nets routed: 272, 7, 1, 1, 0 in iterations 0 to 4, pin access 4 min 14 s, detailed route 23 min 16 s, 39.9 GB; after: setup +28.0 ps at SS, hold +9.8 ps at FF, round path +34.8 ps, GHASH +123.8 ps, no slew or capacitance violation (own extraction, updated rules). check-eco-wires PASS: 97,185 kept exactly, 54 kept with patches, rewired 8,342 pins changed, 2,032 new, 428 cell moved, 52 cell resized, 4,193 wire over a changed cell, 19 clock rule, 0 by the router's own choice, no net without wires; ndr-spacing PASS. eco-checks PASS: 0 banned, 0.04% touched, SLVT 8.0%. Signed off by se5
      - +28.0
      -
      - +9.8
      -
      - 0
+     -
+     -
+     - route_eco.rst
+   * - se5
+     - ``signoff run signoff/ide_tx_eco.toml --release -j 12`` on eco-14 with repair_stage off the pending list: SIGNOFF PASS, 31 checks passed (antenna, rebuilt, levels not applicable), 53 min 48 s, 28.9 GB max RSS; setup +28.0 ps at SS (+117.9 TT, +144.2 FF), hold +34.7 SS, +18.6 TT, +9.8 FF, shift setup +618.1 ps, worst slew 319.5 ps, IR 1.96% and 2.39%, 93.45 mW, 0 opens in 112,313 signal nets, rtl 7 of 7, mutants 28 of 30 and 15 of 20
+     - +28.0
+     -
+     - +9.8
+     -
+     - 0
+     - 13,558
+     - 112,134
+     - route_eco.rst
+   * - own-eco14
+     - ``make -k eco-own-checks ECO_CLOCK_CHECK=0`` on eco-14 beside se5, 33 min: 0 banned instances, no macro or pin moved, 0.04% touched beyond the replacements (44 cells), SLVT 8.0%, eight scan chains with all 8,250 flops, floorplan 0 failures, idle power 11.95% (6.430 of 53.823 mW) with gate-level tx_busy_pct 100.00; all passed (check-eco-wires on eco-14 passed in eco-14's record)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - clock-eco14
+     - ``make clock-check`` on eco-14 with se5's parasitics: insertion 302.1 ps SS, 198.2 ps FF; skew 73.1 ps SS (build target 60 ps missed, limit 80), 49.1 ps FF; 16 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - reserve-eco14
+     - ``make reserve-check`` on eco-14 with se5's SS parasitics: round path +34.8 ps (below the 55 ps reserve at freeze, which the update may spend; not judged on the ECO database), GHASH loop +169.7 ps
+     - +34.8 (round path)
+     -
+     -
+     -
+     -
      -
      -
      - route_eco.rst

@@ -6,41 +6,42 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 The routed block from the final database of finish-ru4-3, the third routed pass, drawn by `make picture`.
 
-Both databases are signed off, and this is release 1.0. The release run built them with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, in two parts on one build folder. rel-1 rebuilt the frozen block bit for bit (every database equals that of the third pass, finish-ru4-3) and rel-2 went on through the late kit update by ECO, whose database equals eco-5's. The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the ECO database (31 checks passed, rel-2), and every own check passed on both. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. Two items stay open. The ECO's round over kept wires, which would keep the frozen wires of every net whose cells and pins did not change, is not signed off, so the ECO routes every signal net again (repair_stage in signoff/pending). Its first round now routes the kit update to 0 violations over kept wires (eco-11: 97,205 nets kept exactly, 0 rewired by the router's own choice), but leaves one net 10 ps over the 320 ps slew limit and setup at +4.0 ps; a repair round on its own routed database meets both (eco-12: +28.0 ps at SS, no slew violation), but left 20 nets without wires, which the sign-off run found open (se4). The round now runs the global route again for such nets and stops on any net left without wires or guides; that mend routes every net on the example design (study-6) and is not yet signed off on the block (runs/route_eco.rst). The clk skew at SS misses its 60 ps build target (72.6 ps, within the 80 ps limit). Each figure below names its run, recorded in runs/.
+Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
-Version: 1.0. The release run ran at commit 3cd1bbd (rel-1) and at commit 90d3fa6 (rel-2), which differ only in run records. The frozen block's figures come from rel-1, the ECO database's from rel-2 and, for the round-path reserve, from own-eco5 on eco-5, which is the same database. They are recorded in runs/release.rst and runs/eco_kit_update.rst.
+Version: 1.1. eco-14 ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default) on rebuild-2's frozen database, and se5 with the ECO's own checks at commit 170d838, whose scripts equal 01fc629's but for that default and check-eco-wires in eco-own-checks. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
 ## Targets
 
-The frozen block is finish-ru4-3 on the installed kit. The ECO database is the kit-update ECO of it (eco-5, made again in rel-2), judged on the updated kit. Timing is extracted, at SS with 5% OCV unless a corner is named.
+The frozen block is finish-ru4-3 on the installed kit. The ECO database is the kit-update ECO of it over kept wires (eco-14, `make eco-kit`), judged on the updated kit; release 1.0's ECO, which routed the whole block again (eco-5), is compared with it in runs/route_eco.rst. Timing is extracted, at SS with 5% OCV unless a corner is named.
 
 | target | limit | frozen block | run | ECO database | run |
 |---|---|---|---|---|---|
-| clock at SS, func | 1.0 GHz, no setup violation | +46.4 ps (TT +119.4, FF +145.2) | rel-1 | +15.4 ps (TT +118.3, FF +144.5) | rel-2 |
-| hold, func and shift | no violation | +32.5 ps SS, +14.7 ps TT, +4.2 ps FF | rel-1 | +34.0 ps SS, +17.8 ps TT, +9.6 ps FF | rel-2 |
-| shift mode setup | no violation | +623.1 ps (10 ns) | rel-1 | +618.8 ps (10 ns) | rel-2 |
-| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items) | rel-1 | met (13 of 13 items, worst slew 318.6 ps) | rel-2 |
-| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-1 bench, rel-1 own checks | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-2 bench, rel-2 own checks |
-| first ciphertext | at most 36 cycles | 31 | rel-1 bench | 31 (same RTL, gatesim passes) | rel-2 |
-| SLVT share | at most 35% of cells | 13.8% | own check, rel-1 | 8.0% | own check, rel-2 |
-| clk insertion delay | at most 350 ps (build target 320) | 298.7 ps SS, 194.6 ps FF | own check, rel-1 | 302.1 ps SS, 198.0 ps FF | own check, rel-2 |
-| clk skew | at most 80 ps (build target 60) | 72.6 ps SS (build target missed), 47.2 ps FF | own check, rel-1 | 72.7 ps SS (build target missed), 48.6 ps FF | own check, rel-2 |
-| setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +73.3 ps and +192.9 ps | own check, rel-1 | spent by the update, not judged (+17.5 ps and +172.0 ps) | own check, own-eco5 |
-| standard-cell idle power | at most 15% of full load | 12.17% (6.47 of 53.14 mW) | own check, rel-1 | 11.95% (6.43 of 53.81 mW) | own check, rel-2 |
-| static IR drop | 3% per rail | 1.94% VDD, 2.36% VSS | rel-1 | 1.96% VDD, 2.40% VSS | rel-2 |
-| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | rel-1 | passed (DRC on 85 of 425 windows) | rel-2 |
-| RTL against the final netlist | proved | 7 of 7 items (7,935 of 8,381 registers proved, the rest by 64 random runs) | rel-1 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | rel-2 |
-| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | rel-1 | 98.98% and 97.32% | rel-2 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | rel-1 | 28 of 30, 15 of 20 | rel-2 |
-| banned cells after the update | none | 7,845 instances (before the ECO) | eco-5 | 0 (7,845 replaced) | own check, rel-2 |
-| cells touched beyond the banned replacements | at most 6% | | | 0.03% (38 cells) | own check, rel-2 |
-| size | about 50,000 placed cells (first estimate) | 110,102 standard cells without fill and taps | finish-ru4-3 | 112,130 standard cells without fill and taps | eco-5 |
+| clock at SS, func | 1.0 GHz, no setup violation | +46.4 ps (TT +119.4, FF +145.2) | rel-1 | +28.0 ps (TT +117.9, FF +144.2) | se5 |
+| hold, func and shift | no violation | +32.5 ps SS, +14.7 ps TT, +4.2 ps FF | rel-1 | +34.7 ps SS, +18.6 ps TT, +9.8 ps FF | se5 |
+| shift mode setup | no violation | +623.1 ps (10 ns) | rel-1 | +618.1 ps (10 ns) | se5 |
+| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items) | rel-1 | met (13 of 13 items, worst slew 319.5 ps) | se5 |
+| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | rel-1 bench, rel-1 own checks | 100.00 RTL (3-DW 100.00), 100.00 gate level | se5 bench, own-eco14 |
+| first ciphertext | at most 36 cycles | 31 | rel-1 bench | 31 (same RTL, gatesim passes) | se5 |
+| SLVT share | at most 35% of cells | 13.8% | own check, rel-1 | 8.0% | own check, own-eco14 |
+| clk insertion delay | at most 350 ps (build target 320) | 298.7 ps SS, 194.6 ps FF | own check, rel-1 | 302.1 ps SS, 198.2 ps FF | own check, clock-eco14 |
+| clk skew | at most 80 ps (build target 60) | 72.6 ps SS (build target missed), 47.2 ps FF | own check, rel-1 | 73.1 ps SS (build target missed), 49.1 ps FF | own check, clock-eco14 |
+| setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +73.3 ps and +192.9 ps | own check, rel-1 | spent by the update, not judged (+34.8 ps and +169.7 ps) | own check, reserve-eco14 |
+| standard-cell idle power | at most 15% of full load | 12.17% (6.47 of 53.14 mW) | own check, rel-1 | 11.95% (6.43 of 53.82 mW) | own check, own-eco14 |
+| static IR drop | 3% per rail | 1.94% VDD, 2.36% VSS | rel-1 | 1.96% VDD, 2.39% VSS | se5 |
+| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | rel-1 | passed (DRC on 85 of 425 windows) | se5 |
+| RTL against the final netlist | proved | 7 of 7 items (7,935 of 8,381 registers proved, the rest by 64 random runs) | rel-1 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se5 |
+| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | rel-1 | 98.98% and 97.32% | se5 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | rel-1 | 28 of 30, 15 of 20 | se5 |
+| banned cells after the update | none | 7,845 instances (before the ECO) | eco-5 | 0 (7,845 replaced) | own check, own-eco14 |
+| cells touched beyond the banned replacements | at most 6% | | | 0.04% (44 cells), no macro or pin moved | own check, own-eco14 |
+| size | about 50,000 placed cells (first estimate) | 110,102 standard cells without fill and taps | finish-ru4-3 | 112,134 standard cells without fill and taps | own-eco14 |
+| frozen wires kept by the ECO | every signal net whose cells and pins are unchanged | | | 97,185 of 112,313 signal nets kept exactly (54 more with router patches only), 0 rewired by the router's own choice | check-eco-wires, eco-14 |
 
 The size is twice the first estimate because the table S-boxes were chosen for the round path's delay. ROUND_UNITS = 4 is the setting nearest the estimate, and the specification now plans about 100,000 placed cells. Every figure that rests on the fakeram views is an estimate, because those views are typical only.
 
 ## Late kit update
 
-`make kit-update` derives the update from the installed kit (132 banned cells, wire capacitance up 10% on M1 to M3 and 6% on M4 to M7), and `make eco-kit` takes it by ECO on the frozen final database. On the updated kit the frozen block still passes timing, slew and drop (eco-base): the update costs the worst setup path 23.4 ps (+46.4 to +23.0 ps) and the round path 22.3 ps (+73.3 to +51.0 ps). The ECO (eco-5) replaced all 7,845 banned instances (5,825 Vt twins in place, 1,162 AND4 and 858 OR4 rebuilt from two gates), touched 0.03% of the cells beyond them, and routed the whole block again on the new placement; the round over kept wires diverged then, because the ECO's own extraction had rewritten the kept wires (dbg-1). `make eco-kit ECO_ROUND=kept` runs the round over kept wires instead: the frozen database extracted in a session of its own, only the nets of changed cells, of exchanged pins, of the clock rule and of kept wires over changed cells rewired, the repair estimated with the updated wire RC, then a repair round on the routed result. Its first round routed to 0 in 10 iterations (eco-11: detailed route 1 h 44 min and 38.9 GB against eco-5's 1 h 15 min and 35.1 GB), and its repair round took setup to +28.0 ps and the round path to +34.8 ps (eco-12, against +15.4 and +17.5 ps in eco-5), but 20 of its nets were left open (se4); with the mend for them it is not yet signed off (runs/route_eco.rst). On the updated kit the ECO database has +15.4 ps at SS and +9.6 ps of hold at FF, and its round path is down to +17.5 ps. runs/eco_kit_update.rst has the three cases side by side.
+`make kit-update` derives the update from the installed kit (132 banned cells, wire capacitance up 10% on M1 to M3 and 6% on M4 to M7), and `make eco-kit` takes it by ECO on the frozen final database. On the updated kit the frozen block still passes timing, slew and drop (eco-base): the update costs the worst setup path 23.4 ps (+46.4 to +23.0 ps) and the round path 22.3 ps (+73.3 to +51.0 ps). The ECO replaces all 7,845 banned instances (5,825 Vt twins in place, 1,162 AND4 and 858 OR4 rebuilt from two gates) and estimates its repair with the update's wire RC per layer. It extracts the frozen database in a session of its own, since an extraction in the ECO's session rewrites every routed wire and the route over them then diverged (runs/route_eco.rst, "The cause"). It rewires only the nets of changed cells, of exchanged pins, of the clock rule and of kept M1 or M2 wires over changed cells, routes them over the kept wires of the rest, and runs a repair round on its own routed database, since the rewired nets come out longer than their estimates. In eco-14 the two rounds' detailed routes took 41 min and 23 min at 12 threads (`ECO_CORES`), the whole `make eco-kit` 1 h 39 min at 42.3 GB; 0.04% of the cells beyond the replacements were touched, and the ECO database has +28.0 ps at SS, +9.8 ps of hold at FF and the round path at +34.8 ps, against +15.4, +9.6 and +17.5 ps for release 1.0's whole-block route (eco-5, `ECO_ROUND=all`). runs/route_eco.rst has both side by side, and runs/eco_kit_update.rst the frozen block on both kits and both ECOs.
 
 ## Layout of the repository
 
@@ -77,8 +78,8 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make eco` | the repair stage on the routed block (port buffers, slew, hold) into a database of its own, routed whole again |
 | `make picture` | the picture above, from the final DEF |
 | `make kit-update` | the banned cells, layer RC and extraction rules of the late kit update, derived from the installed kit under build/eco/kit |
-| `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; `ECO_ROUND=kept` routes over kept wires and then runs a repair round (not signed off on this block yet); `ECO_RIPUP_PASSES=n` adds passes that route again, each in a session of its own, the nets in or near a violation that the route left (eco/ripup_pass.tcl) |
+| `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; it routes over kept wires and then runs a repair round (`ECO_ROUND=all` routes every signal net again, as release 1.0 did); its sessions take `ECO_CORES` threads (12); `ECO_RIPUP_PASSES=n` adds passes that route again, each in a session of its own, the nets in or near a violation that the route left (eco/ripup_pass.tcl) |
 | `make eco-repair-round`, `make eco-finish` | the repair round alone on the first round's database, and the flow's final report and GDS of the ECO database |
 | `make check-eco-wires`, `make check-eco-wires-faults` | the ECO's signal nets against the frozen final DEF (kept, kept with the router's patches, or rewired and why: new net, pins changed, cell moved or resized, clock rule, wire over a changed cell, routed again by a further pass, router's own choice; a net with two or more pins and no wire fails) and new wires against the clock rule's spacing, for the round over kept wires; both checks on planted faults |
 | `make kept-wire-study`, `make router-check ODB=...` | the round over kept wires on the platform's example design, built under build/study, with the read-back after an in-session extraction, a round cut short and mended by one further pass, and a second round on the first round's database; the detailed router's own check of a database as it reads it (eco/worker_dump.tcl and eco/worker_run.tcl read the violations of one worker of a route, runs/route_eco.rst) |
-| `make eco-checks`, `make eco-own-checks`, `make check-eco-changes-faults` | banned instances, macro and pin places and the share of cells touched by the ECO, every own check on the ECO database, and the change check on planted faults |
+| `make eco-checks`, `make eco-own-checks`, `make check-eco-changes-faults` | banned instances, macro and pin places and the share of cells touched by the ECO, every own check on the ECO database (with check-eco-wires on the round over kept wires), and the change check on planted faults |
