@@ -779,3 +779,11 @@ buys is the frozen route on 97,185 of 112,313 signal nets, and 12.6 ps of
 setup and 17.3 ps on the round path over eco-5, since the repair is
 estimated on the updated wire RC and run again on the routed wires. The
 worst slew is 0.5 ps from its limit (eco-5: 1.4 ps).
+
+``make handoff`` then wrote the views of eco-14 under ``build/handoff``
+with se5's parasitics (handoff-eco14: 14 min 35 s, exit status 0, 593 MB),
+each corner's Liberty in an OpenROAD session of its own. The clock-to-output
+of dl_valid at the smallest load is 453.5 ps in the slow view and 273.5 ps
+in the fast one (release 1.0's views: 451.1 and 272.6 ps), so the fast view
+carries its own corner's delays, and the SDC files give dl_ready a budget
+of 159.0 ps minimum and 559.0 ps maximum at FF.

@@ -830,3 +830,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - handoff-eco14
+     - ``make handoff`` from eco-14 with se5's parasitics, 14 min 35 s, 1.8 GB, exit status 0: GDS, final netlist, abstract LEF, SDC by mode and corner, Liberty and SPEF per corner (593 MB under build/handoff), each corner's Liberty in a session of its own; dl_valid's clock-to-output at the smallest load 453.5 ps in the slow view and 273.5 ps in the fast one; dl_ready's budget 159.0 ps minimum and 559.0 ps maximum at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
