@@ -149,7 +149,7 @@ FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 BANNED_ODB = $(if $(filter command line environment,$(origin ODB)),$(ODB),$(ECO_ODB))
 ECO_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: kit-update check-banned check-eco-changes check-eco-changes-faults eco-checks check-eco-wires \
+.PHONY: kit-update check-banned check-eco-changes check-eco-changes-faults eco-checks check-eco-wires eco-picture \
   check-eco-wires-faults
 
 FROZEN_DEF = $(FLOW_RESULTS)/6_final.def
@@ -192,6 +192,12 @@ check-eco-changes-faults: kit-update
 # net whose cells and pins are unchanged keeps its wires. It judges the
 # round over kept wires (ECO_ROUND=kept); the whole-block route of release
 # 1.0 rewires every net and fails it.
+# picture of the ECO's route: kept wires in grey, rewired nets in red
+eco-picture:
+	$(PYTHON) scripts/eco_picture.py --frozen $(FROZEN_DEF) --eco $(ECO_DEF) \
+	  $(addprefix --lef ,$(filter %/fakeram_256x128.lef %/fakeram_256x64.lef %/fakeram7_128x64.lef,$(FLOW_LEFS))) \
+	  --out runs/ide_tx_eco_wires.png
+
 check-eco-wires:
 	mkdir -p build/eco/reports
 	$(PYTHON) eco/def_wires.py compare --frozen $(FROZEN_DEF) --eco $(ECO_DEF) $(CELL_LEF_ARGS) \

@@ -787,3 +787,10 @@ of dl_valid at the smallest load is 453.5 ps in the slow view and 273.5 ps
 in the fast one (release 1.0's views: 451.1 and 272.6 ps), so the fast view
 carries its own corner's delays, and the SDC files give dl_ready a budget
 of 159.0 ps minimum and 559.0 ps maximum at FF.
+
+``make eco-picture`` (``scripts/eco_picture.py``) draws eco-14's route
+against the frozen one into ``runs/ide_tx_eco_wires.png``: wire of kept nets
+in grey, of rewired nets in red, SRAM macros framed in blue (488 x 326
+pixels of 0.5 um). It sorted the nets as check-eco-wires did: 97,185 kept
+(555,408 um of wire), 54 kept with the router's patches (892 um) and 15,066
+rewired (144,016 um, 21% of the signal wire).

@@ -6,6 +6,10 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 The routed block from the final database of finish-ru4-3, the third routed pass, drawn by `make picture`.
 
+![ide_tx after the kit-update ECO](runs/ide_tx_eco_wires.png)
+
+The kit-update ECO of release 1.1 (eco-14) against the frozen route, drawn by `make eco-picture` from both final DEFs: wire of the 97,239 signal nets that kept their frozen wires in grey (555,408 um, and 892 um on the 54 of them with the router's patches), wire of the 15,066 rewired nets in red (144,016 um, 21% of the signal wire), and the SRAM macros framed in blue.
+
 Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
 Version: 1.1. eco-14 ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default) on rebuild-2's frozen database, and se5 with the ECO's own checks at commit 170d838, whose scripts equal 01fc629's but for that default and check-eco-wires in eco-own-checks. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
@@ -78,7 +82,7 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make power` | standard-cell idle power against the sustained workload on the final database |
 | `make floorplan-check ODB=...` | the frozen outline, macro places, pin sides, routing layers and scan chains of a placed database |
 | `make eco` | the repair stage on the routed block (port buffers, slew, hold) into a database of its own, routed whole again |
-| `make picture` | the picture above, from the final DEF |
+| `make picture`, `make eco-picture` | the pictures above, from the final DEF, and from the ECO's and the frozen final DEF (scripts/eco_picture.py) |
 | `make kit-update` | the banned cells, layer RC and extraction rules of the late kit update, derived from the installed kit under build/eco/kit |
 | `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; it routes over kept wires and then runs a repair round (`ECO_ROUND=all` routes every signal net again, as release 1.0 did); its sessions take `ECO_CORES` threads (12); `ECO_RIPUP_PASSES=n` adds passes that route again, each in a session of its own, the nets in or near a violation that the route left (eco/ripup_pass.tcl) |
 | `make eco-repair-round`, `make eco-finish` | the repair round alone on the first round's database, and the flow's final report and GDS of the ECO database |
