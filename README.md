@@ -14,7 +14,7 @@ Both databases are signed off, and this is release 1.1. The frozen block is rele
 
 Version: 1.1. eco-14 ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default) on rebuild-2's frozen database, and se5 with the ECO's own checks at commit 170d838, whose scripts equal 01fc629's but for that default and check-eco-wires in eco-own-checks. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
-Open items: a whole `make signoff` from a clean checkout has not yet been run at release 1.1 (release 1.0's ran as rel-1 and rel-2), so release 1.1's ECO database comes from `make eco-kit` on rebuild-2's frozen database rather than from the release command. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) has not been run on the block since the ECO's route script changed (only on the example design, study-7). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; the cause is not known. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst).
+Open items: a whole `make signoff` from a clean checkout has not yet been run at release 1.1 (release 1.0's ran as rel-1 and rel-2), so release 1.1's ECO database comes from `make eco-kit` on rebuild-2's frozen database rather than from the release command. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) has not been run on the block since the ECO's route script changed (only on the example design, study-7). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; the cause is not known. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv still holds release 1.0's recorded ECO figures (se1 on eco-5); se5's lie within their tolerances, and the file is rewritten only by a whole run with `--record`.
 
 ## Targets
 
