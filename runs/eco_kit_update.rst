@@ -665,5 +665,6 @@ routed wire before the route (runs/route_eco.rst, "The cause"); eco-5 is not
 affected, since its round destroys every signal wire before the route.
 Release 1.1's database (eco-14) was made by ``make eco-kit
 ECO_ROUND=kept`` on rebuild-2's frozen database and signed off by se5 with
-the release bars; whether a ``make signoff`` from a clean checkout makes it
-again byte for byte is recorded in runs/release.rst (rel-3).
+the release bars; the release run rel-3 (``make signoff`` from a clean
+clone) made it again byte for byte and signed it off with the same figures
+(runs/release.rst).

@@ -378,4 +378,93 @@ What is open
   and the ECO's detailed route about 25% slower in rel-2 than in eco-5, with
   the same threads and the same results; the cause was not found.
 - The round over kept wires (repair_stage in the pending list) is still
-  open. The release's ECO routes every signal net again.
+  open. The release's ECO routes every signal net again. (Release 1.1 closed
+  it: see "Release 1.1 (rel-3)" below.)
+
+Release 1.1 (rel-3)
+-------------------
+
+Release 1.1 changes only the kit-update ECO, which now routes over kept
+wires by default (``ECO_ROUND ?= kept``). rel-3 is ``make signoff
+SIGNOFF_FLAGS=--release JOBS=12`` in a clean clone at commit 170d838 with an
+empty HOME, on the build folder of rebuild-2, which had made the frozen block
+from an empty build folder (every database equal to finish-ru4-3 by md5).
+The ECO's two stamps were removed first, so the recipe found every flow
+stage up to date and ran the frozen block's sign-off, its own checks beside
+the whole ECO, and the ECO's sign-off with its own checks and the clock
+check. It ran on the same 15-core, 47 GB machine with the same swap file
+and zswap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - note
+   * - whole sign-off run of the frozen block, ``--release``
+     - 57 min 19 s (16:00:01 to 16:57:20)
+     - alone, 12 jobs; SIGNOFF PASS, 30 passed; setup +46.4 ps, hold +4.2
+       ps at FF, power 92.76 mW, wire 698,891 um, as in rel-1
+   * - own checks of the frozen block
+     - beside the ECO
+     - every own check passed with rel-1's figures: xcheck 11 of 11, SLVT
+       13.8%, 8 chains and 8,250 scan flops, clock 298.7 and 72.6 ps at SS,
+       194.6 and 47.2 ps at FF, reserve +73.3 and +192.9 ps, floorplan 0
+       failures, idle 12.17%
+   * - kit-update ECO over kept wires (``make eco-kit``, 12 threads)
+     - 1 h 34 min 31 s (16:57:20 to 18:31:51)
+     - first round ended at 17:46:40 with the same violations as eco-14
+       (34,525 ... 0 in iterations 0 to 9); repair round 272, 7, 1, 1, 0;
+       after it setup +28.0 ps at SS, hold +9.8 ps at FF, round path +34.8
+       ps, no slew or capacitance violation
+   * - whole sign-off run of the ECO database, ``--release``
+     - about 51 min (from 18:31:51; its last check, rtl, ended at 3,068 s)
+     - 12 jobs, beside the ECO database's own checks; SIGNOFF PASS (31
+       passed)
+   * - own checks of the ECO database
+     - beside its sign-off run
+     - every own check passed, check-eco-wires among them (97,185 kept, 0
+       rewired by the router's own choice; ndr-spacing passed), 0 banned,
+       0.04% touched, SLVT 8.0%, 8 chains and 8,250 scan flops, floorplan 0
+       failures, idle 11.95%
+   * - clock check of the ECO database
+     - after it, to 19:29:56
+     - 16 of 16 passed: insertion 302.1 ps at SS and 198.2 ps at FF, skew
+       73.1 ps at SS (build target 60 ps missed) and 49.1 ps at FF
+
+``make signoff`` ended at 19:29:56 with status 0 after 3 h 29 min 55 s, at
+42.2 GB max RSS (the ECO's detailed route). With the 2 h 28 min 25 s of
+rebuild-2's ``make finish`` from an empty build folder, a whole ``make
+signoff`` of release 1.1 takes about 6 h on this machine.
+
+The ECO repeats
+~~~~~~~~~~~~~~~
+
+From the frozen database that equals finish-ru4-3, rel-3's ECO wrote
+eco-14's databases again::
+
+   file                   eco-14         rel-3          (md5, first 12 digits)
+   6_1_fill_round1.odb    3d45032bddec   3d45032bddec
+   6_final.odb            b1913f1cbc43   b1913f1cbc43
+   6_final.def            12069b4c6ee9   12069b4c6ee9
+   6_final.v              7d49e77f52a1   7d49e77f52a1
+
+so the figures, checks and hand-off views of eco-14 (se5, own-eco14,
+clock-eco14, reserve-eco14, handoff-eco14) stand for rel-3's ECO database
+too.
+
+Sign-off of the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: ide_tx_eco (block, asap7)
+   PASS  routing      5 of 5 items passed, 1891 s
+   PASS  rtl          7 of 7 items passed, 3068 s
+   PASS  mutants      2 of 2 items passed, 3069 s
+   SIGNOFF PASS ide_tx_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+report.json gives ``"release": true``, and each of its 114 figures equals
+se5's but the simulation time of the RTL bench (2.721 s against 2.427 s):
+setup +28.0 ps at SS, hold +9.8 ps at FF, worst slew 319.5 ps, and the rest
+as in runs/route_eco.rst, "Signed off: eco-14 against eco-5".

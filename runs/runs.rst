@@ -840,3 +840,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - rel-3
+     - ``make signoff SIGNOFF_FLAGS=--release JOBS=12`` in a clean clone at 170d838 on rebuild-2's build folder with the ECO's stamps removed: flow up to date; frozen block SIGNOFF PASS (30 passed, rel-1's figures) and every own check passed; the ECO over kept wires made again equal to eco-14 by md5 (6_1_fill_round1.odb, 6_final .odb, .def, .v; 1 h 34 min 31 s); ECO database SIGNOFF PASS (31 passed, every figure equal to se5's but the RTL bench's simulation time) and every own check passed, check-eco-wires and the clock check among them; status 0 after 3 h 29 min 55 s, 42.2 GB max RSS
+     - +28.0
+     -
+     - +9.8
+     -
+     - 0
+     - 13,558
+     - 112,134
+     - release.rst
