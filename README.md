@@ -10,7 +10,7 @@ The routed block from the final database of finish-ru4-3, the third routed pass,
 
 The kit-update ECO of release 1.1 (eco-14) against the frozen route, drawn by `make eco-picture` from both final DEFs: wire of the 97,239 signal nets that kept their frozen wires in grey (555,408 um, and 892 um on the 54 of them with the router's patches), wire of the 15,066 rewired nets in red (144,016 um, 21% of the signal wire), and the SRAM macros framed in blue.
 
-Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1 and rel-2) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
+Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1, rel-2 and rel-3) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
 Version: 1.1. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
@@ -75,7 +75,7 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
 | `make cts`, `make groute`, `make route`, `make finish` | the later stages, finish ending in the GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); about 6 h from an empty build on 15 cores (2 h 28 min of flow in rebuild-2, 3 h 30 min for the rest in rel-3; release 1.0's whole-block ECO took 7 h 17 min) |
+| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); about 6 h from an empty build on 15 cores (2 h 28 min of flow in rebuild-2, 3 h 30 min for the rest in rel-3; release 1.0's, with the whole-block route, about 7 h 17 min) |
 | `make handoff` | from the ECO database (`HANDOFF_DB=base` for the frozen block): GDS, final netlist, SDC by mode and corner with the budgets as numbers, abstract LEF, Liberty and SPEF per corner, and the ECO scripts, under build/handoff |
 | `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
 | `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
