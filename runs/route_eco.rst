@@ -794,3 +794,50 @@ in grey, of rewired nets in red, SRAM macros framed in blue (488 x 326
 pixels of 0.5 um). It sorted the nets as check-eco-wires did: 97,185 kept
 (555,408 um of wire), 54 kept with the router's patches (892 um) and 15,066
 rewired (144,016 um, 21% of the signal wire).
+
+The router's own check, read again (check-2)
+--------------------------------------------
+
+check-1 (above, "Kept wires, the cause looked for") read 9 to 52
+violations in four boxes of the frozen database, which the router had
+routed to 0 and the sign-off DRC passes. check-2 ran the same check
+(``eco/check_drc.tcl``, 2 threads) on rebuild-3's databases, which equal
+finish-ru4-3's by md5, in the box of 52 (x 50 to 80 um, y 110 to 140 um;
+48 s, 6.6 GB):
+
+- ``5_route.odb`` and ``6_final.odb`` gave the same report, byte for byte,
+  and the same 52 violations as check-1 (Lef58EolKeepOut 21 on M2 and 11 on
+  M3, Metal Spacing 7 and 2, Corner Spacing 4 and 2, Lef58SpacingEndOfLine
+  2 and 2, Min Width 1 on M3). The fill and final stages add none.
+- A larger box (x 45 to 85, y 105 to 145 um) gave 69, among them all 52 at
+  the same places: they are not made by cutting the layout at the box's
+  edge.
+- 41 of the 52 sit at nine places, each of one net: the 8 nm gap on M2
+  (2 nm on M3) between the pads of a VIA12 and a VIA23 whose centres lie 36
+  nm (33 nm) apart. The check counts each such gap as a spacing, an
+  end-of-line keep-out and an end-of-line spacing fault of that net. In the
+  DEF and in the database (read back with ``odb.dbWireDecoder``) a wire of
+  the net joins the two vias and covers the gap, e.g. net3241:
+  ``NEW M2 ( 52713 139671 ) ( 52749 * )`` with ``VIA23`` at 52713 and
+  ``VIA12`` at 52749. Of the other 11, the Min Width fault is a 9 nm
+  min-area patch (``RECT ( -9 14 9 23 )``) that abuts a via pad of its
+  own net, and the corner-spacing faults lie at the corners of such gaps.
+- The same via-wire-via shape occurs 1,349 times in that box (VIA12 and
+  VIA23 at the two ends of a 36 nm M2 wire); only seven of them are
+  flagged on M2.
+
+Both counts come from ``eco/router_check_gaps.py``: ``gaps REPORT`` groups
+the violations at the gaps of one net, ``shapes DEF 50 110 80 140`` counts
+the 36 nm M2 wires in the box by the vias at their ends (1,474 wires, all
+with vias at both ends: 733 VIA12 to VIA23, 616 VIA23 to VIA12, 77 VIA23 to
+VIA23, 48 with both vias at one end). It stops with status 1 on a report
+line it does not understand or on a report with no violation (seen on a
+one-line and on an empty report).
+
+So the check, reading the database back, misses some of a net's own wire
+between two of its vias, and a patch's contact with its pad, which the
+routing session had and the DEF holds. Why these few and not the others
+was not found; the router's source is not on this machine. The sign-off
+DRC reads the GDS and passes. check-1 therefore stays an open item, as a
+reading of the router's standalone check, not as a fault of the layout
+shown by another check.

@@ -850,3 +850,33 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,558
      - 112,134
      - release.rst
+   * - ci-clone-1
+     - ``.ci/run`` on a clean clone of 17df7a5 with an empty HOME, on a new machine beside rebuild-3: "ci: 5 passed, 0 failed", exit status 0 after 26 min 17 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
+   * - rebuild-3
+     - ``make finish`` from an empty build on a new machine, 8 threads, 1 h 59 min 51 s (the first 26 min beside ci-clone-1; detailed route step 1 h 7 min 30 s, 37.2 GB peak): 1_2_yosys.v, 3_place.odb, 4_cts.odb, 5_1_grt.odb, 5_route.odb, 6_final.odb, .def and .v equal to finish-ru4-3 by md5, so its figures are finish-ru4-3's (not measured again)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
+   * - check-2
+     - the router's own check (``eco/check_drc.tcl``, 2 threads) on rebuild-3's 5_route.odb and 6_final.odb in check-1's box of 52 (x 50 to 80, y 110 to 140 um): the same 52 on both, byte for byte; 69 in a larger box with all 52 inside; 41 at nine 8 nm (M2) or 2 nm (M3) gaps between the via pads of one net that a wire of that net covers in the database; 48 s, 6.6 GB
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
