@@ -841,3 +841,36 @@ was not found; the router's source is not on this machine. The sign-off
 DRC reads the GDS and passes. check-1 therefore stays an open item, as a
 reading of the router's standalone check, not as a fault of the layout
 shown by another check.
+
+Release 1.0's whole-block route on the current scripts (eco-15)
+---------------------------------------------------------------
+
+The ECO's scripts changed after release 1.0 (last at af87cac: the global
+route run again for rewired nets without guides, and the stop on a net
+with neither wires nor a guide), and until now only the example design had
+run the whole-block route with them (study-7). eco-15 ran ``make eco-kit
+ECO_ROUND=all ECO_CORES=8`` (8 threads, as eco-5 ran) on rebuild-3's frozen
+database, alone on the machine but for the first minutes of check-2: exit
+status 0 after 1 h 15 min 59 s, 40.9 GB max RSS; pin access 4 min 5 s, the
+detailed route 1 h 0 min 1 s at 39.9 GB peak. It wrote release 1.0's ECO
+again:
+
+- the violations per iteration equal eco-5's: 38,980, 6,639, 5,585, 130,
+  6, 2, 2, 1, 1, 1, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1, 1, 2, 1, 1, 0 (25
+  iterations);
+- ``6_final.def`` and ``6_final.v`` equal eco-5's by md5 (ad1bed5cdde3,
+  e7150ea5dedd); ``6_final.odb`` does not (3be4c7de73a0 against
+  704abd0e1a9d). What differs inside the database was not read: eco-5's
+  database is not on this machine, and the DEF holds every cell, pin and
+  wire of it;
+- the ECO's own timing before and after the edits equals eco-5's (after:
+  setup +15.4 ps at SS, hold +9.6 ps at FF, round path +17.5 ps, GHASH
+  +128.0 ps, no slew or capacitance violation), and ``make eco-checks``
+  (checks-eco15) gives eco-5's figures: 0 banned of 256,123 instances, 38
+  cells touched beyond the 11,885 of the replacements (0.03%, limit 6%), no
+  macro or pin moved, SLVT 8.0%.
+
+So ``ECO_ROUND=all`` still gives release 1.0's ECO on the current scripts;
+the check that stops the route on a net without wires or guides found
+none. The route took 1 h 0 min here against eco-5's 1 h 14 min 51 s, on
+another machine.

@@ -880,3 +880,23 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - eco-15
+     - ``make eco-kit ECO_ROUND=all ECO_CORES=8`` on rebuild-3 (release 1.0's whole-block route on the scripts of af87cac and later), 1 h 15 min 59 s, 40.9 GB max RSS; detailed route 1 h 0 min 1 s, violations per iteration equal to eco-5's (38,980 ... 0 in 25); 6_final.def and .v equal to eco-5's by md5, 6_final.odb not; the ECO's own timing after the edits equal to eco-5's
+     - +15.4 (func)
+     -
+     - +9.6 (FF)
+     -
+     - 0
+     -
+     -
+     - route_eco.rst
+   * - checks-eco15
+     - ``make eco-checks ECO_ROUND=all`` on eco-15: 0 banned of 256,123 instances; 38 cells touched beyond the 11,885 of the replacements (0.03%, limit 6%), no macro or pin moved; SLVT 8.0% (limit 35%); 3 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_eco.rst
