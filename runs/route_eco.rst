@@ -870,6 +870,12 @@ again:
   cells touched beyond the 11,885 of the replacements (0.03%, limit 6%), no
   macro or pin moved, SLVT 8.0%.
 
+se6 then ran ``signoff run signoff/ide_tx_eco.toml --release -j 12`` on
+eco-15's database, alone on the machine: SIGNOFF PASS, 31 checks passed
+(antenna, rebuilt and levels not applicable), 51 min 13 s, 27.3 GB max RSS;
+setup +15.4 ps, hold +9.6 ps, 93.44 mW, wire length 700,240 um, as for
+eco-5 in se3 and rel-2.
+
 So ``ECO_ROUND=all`` still gives release 1.0's ECO on the current scripts;
 the check that stops the route on a net without wires or guides found
 none. The route took 1 h 0 min here against eco-5's 1 h 14 min 51 s, on

@@ -900,3 +900,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - route_eco.rst
+   * - se6
+     - ``signoff run signoff/ide_tx_eco.toml --release -j 12`` on eco-15, alone: SIGNOFF PASS, 31 passed (antenna, rebuilt, levels not applicable), 51 min 13 s, 27.3 GB max RSS; 93.44 mW, wire length 700,240 um
+     - +15.4
+     -
+     - +9.6
+     -
+     - 0
+     - 13,558
+     -
+     - route_eco.rst

@@ -14,7 +14,7 @@ Both databases are signed off, and this is release 1.1. The frozen block is rele
 
 Version: 1.1. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
-Open items: the release runs of both versions ran in two parts on one build folder (release 1.1's: rebuild-2's `make finish` from an empty build folder, then rel-3), never as one command from an empty folder, which would take about 6 h. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) ran again on the block with the current scripts (eco-15): the same violations per iteration as eco-5 and the same DEF and netlist by md5 (the .odb file differs; what differs inside was not read). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; check-2 found the same 52 in one box on the routed and the final database alike, 41 of them at nine gaps between two via pads of one net that a wire of the net covers in the database, so the check misses some of a net's own wire as it reads the database back; why only those was not found. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv still holds release 1.0's recorded ECO figures (se1 on eco-5); se5's lie within their tolerances, and the file is rewritten only by a whole run with `--record`.
+Open items: the release runs of both versions ran in two parts on one build folder (release 1.1's: rebuild-2's `make finish` from an empty build folder, then rel-3), never as one command from an empty folder, which would take about 6 h. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) ran again on the block with the current scripts (eco-15): the same violations per iteration as eco-5 and the same DEF and netlist by md5 (the .odb file differs; what differs inside was not read), and SIGNOFF PASS with the release bars (se6, 31 checks). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; check-2 found the same 52 in one box on the routed and the final database alike, 41 of them at nine gaps between two via pads of one net that a wire of the net covers in the database, so the check misses some of a net's own wire as it reads the database back; why only those was not found. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv still holds release 1.0's recorded ECO figures (se1 on eco-5); se5's lie within their tolerances, and the file is rewritten only by a whole run with `--record`.
 
 ## Targets
 
