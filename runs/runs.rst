@@ -910,3 +910,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 13,558
      -
      - route_eco.rst
+   * - ci-clone-2
+     - ``.ci/run`` on a clean clone of 418c4d9 with an empty HOME, alone: "ci: 5 passed, 0 failed", exit status 0 after 23 min 49 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
