@@ -5,7 +5,8 @@ CONFIG := signoff/ide_tx.toml
 JOBS ?= 8
 
 .PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check \
-  floorplan-check power signoff own-checks handoff bump-sources picture reserve-check
+  floorplan-check power signoff own-checks handoff bump-sources picture reserve-check \
+  hold-count hold-count-faults
 
 all: bench
 
@@ -52,6 +53,21 @@ POWER_SPEF = $(or $(SPEF),$(FLOW_RESULTS)/6_final.spef)
 
 power:
 	bash scripts/power_check.sh $(POWER_ODB) $(POWER_SPEF)
+
+# hold buffers by what they drive, on the final database unless ODB is
+# given; at most HOLD_SI_MAX of them may serve SI pins
+HOLD_SI_MAX ?= 1000
+hold-count:
+	ODB=$(POWER_ODB) HOLD_SI_MAX=$(HOLD_SI_MAX) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+
+# The count must fail on the database with HOLD_SI_MAX + 1 hold buffers
+# planted in front of SI pins.
+hold-count-faults:
+	ODB=$(POWER_ODB) PLANT_COUNT=$$(($(HOLD_SI_MAX) + 1)) OUT_ODB=build/hold/planted.odb \
+	  openroad -no_init -no_splash -exit scripts/plant_hold.tcl
+	if ODB=build/hold/planted.odb HOLD_SI_MAX=$(HOLD_SI_MAX) openroad -no_init -no_splash -exit \
+	  scripts/hold_buffers.tcl; then echo "hold-count: the planted hold buffers were not found"; exit 1; fi
+	@echo "hold-count-faults: 1 passed, 0 failed"
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/ide_tx

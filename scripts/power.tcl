@@ -50,11 +50,37 @@ set macros [get_cells -filter is_memory]
 report_power -instances $macros
 set scene [sta::cmd_scene]
 set total [lindex [sta::design_power $scene] 3]
+set leakage [lindex [sta::design_power $scene] 2]
 set macro_power 0.0
+set macro_leakage 0.0
 foreach macro $macros {
   set macro_power [expr {$macro_power + [lindex [sta::instance_power $macro $scene] 3]}]
+  set macro_leakage [expr {$macro_leakage + [lindex [sta::instance_power $macro $scene] 2]}]
 }
-puts [format "power %s macros %d total_mw %.4f macro_mw %.4f standard_mw %.4f annotated_pct %.2f parasitics_pct %.2f" \
+# hold buffers by class (scripts/hold_classes.tcl), their share of the
+# standard-cell power
+source [file join [file dirname [info script]] hold_classes.tcl]
+set hold_classes [::hold_classes [ord::get_db_block]]
+set hold_power {}
+dict for {name class} $hold_classes {
+  set cell [sta::find_instance $name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "hold buffer $name is not in the timing network"
+  }
+  set value [expr {[lindex [sta::instance_power $cell $scene] 3] * 1e3}]
+  dict set hold_power $class [expr {([dict exists $hold_power $class] ? [dict get $hold_power $class] : 0.0) + $value}]
+}
+set hold_total 0.0
+set hold_line ""
+foreach class [lsort [dict keys $hold_power]] {
+  set hold_total [expr {$hold_total + [dict get $hold_power $class]}]
+  append hold_line [format " %s_mw %.4f" $class [dict get $hold_power $class]]
+}
+set standard_mw [expr {($total - $macro_power) * 1e3}]
+puts [format "hold_power %s buffers %d all_mw %.4f share_pct %.2f%s" $window [dict size $hold_classes] $hold_total \
+  [expr {$standard_mw > 0 ? 100.0 * $hold_total / $standard_mw : 0.0}] $hold_line]
+
+puts [format "power %s macros %d total_mw %.4f macro_mw %.4f standard_mw %.4f annotated_pct %.2f parasitics_pct %.2f standard_leakage_mw %.4f" \
   $window [llength $macros] [expr {$total * 1e3}] [expr {$macro_power * 1e3}] \
   [expr {($total - $macro_power) * 1e3}] [expr {100.0 * $annotated / ($annotated + $unannotated)}] \
-  [expr {100.0 * ($drivers - $bare) / $drivers}]]
+  [expr {100.0 * ($drivers - $bare) / $drivers}] [expr {($leakage - $macro_leakage) * 1e3}]]

@@ -171,6 +171,8 @@ for test in idle workload; do
     POWER_SCOPE=power_top/tb/dut timeout 1800 openroad -exit -no_splash scripts/power.tcl \
     >"$build/power_$test.log" 2>&1 || fail "power of $test, see $build/power_$test.log"
   grep -q "^power $test " "$build/power_$test.log" || fail "no power figure in $build/power_$test.log"
+  grep -q "^hold_power $test " "$build/power_$test.log" || fail "no hold buffer power in $build/power_$test.log"
+  grep -h "^hold_power $test \|^power $test " "$build/power_$test.log"
 done
 
 # judgement

@@ -1,0 +1,193 @@
+# Hold slack of every endpoint, with the scan hops traced back to the flop
+# that launches them, at one corner with one kind of parasitics.
+# usage: ODB=... CORNER=slow|fast PARASITICS=placement|global_routing|FILE.spef
+#        HOPS_OUT=FILE.tsv openroad -no_init -no_splash -exit scripts/hold_hops.tcl
+# The SDC is the functional one with scan left free, as the flow reads it, so
+# that the SI paths are timed alongside the functional ones at the same
+# uncertainty and derates as in the shift mode of sign-off. One corner is
+# loaded per session: the pin properties give the worst over every loaded
+# corner.
+#
+# Each line of HOPS_OUT is
+#   class endpoint slack_ps launch capture launch_clk_ps capture_clk_ps
+#   hold_buffers other_buffers same_leaf distance_um tree_depth
+# with class SI (an SI pin of a scan flop), func (any other data pin of a
+# register or clock gate), macro (an SRAM input) or port (an output). The
+# launch columns are filled for SI endpoints only; launch_clk_ps and
+# capture_clk_ps are the late arrivals of the rising edge at the clock pins
+# of the launching and the capturing flop, with the SDC's derates, so that
+# their difference is the tree's own skew between the two (the slack itself
+# takes the early launch and removes the common path's pessimism). An SI endpoint whose trace back does not reach a flop or a scan
+# input port stops the script.
+set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow hooks hold_repair.tcl]
+foreach name {ODB CORNER PARASITICS HOPS_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} {
+  puts "FAIL CORNER is $corner, not slow or fast"
+  exit 1
+}
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set library [file join $platform lib NLDM]
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {L R SL} {
+  foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+      OA_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib \
+      SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz] {
+    read_liberty [file join $library asap7sc7p5t_$name]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_liberty [file join $library $macro.lib]
+}
+if {![file exists $::env(ODB)]} {
+  puts "FAIL no database $::env(ODB)"
+  exit 1
+}
+read_db $::env(ODB)
+set ::env(FLOW_SCAN_FREE) 1
+set ::clock_tree_built 1
+read_sdc [file join $root flow ide_tx_func.sdc]
+set_propagated_clock [all_clocks]
+
+# parasitics: as the tree stage estimates them (clock wires on M5), as the
+# global route gives them, or extracted
+source [file join $platform setRC.tcl]
+set parasitics $::env(PARASITICS)
+if {$parasitics eq "placement"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+} elseif {[file exists $parasitics]} {
+  read_spef $parasitics
+} else {
+  puts "FAIL no parasitics $parasitics"
+  exit 1
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {[file exists $parasitics] && ![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+  puts "FAIL no parasitic annotation report"
+  exit 1
+}
+puts $annotation
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ::clock_arrival {inst property} {
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin $property]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+# the driver of a net, through buffers and inverters back to a flop or a port
+proc ::trace_back {net} {
+  set hold 0
+  set other 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName] $hold $other]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list none "" $hold $other]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+      return [list flop $inst $hold $other]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list logic $inst $hold $other]
+    }
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+      incr hold
+    } else {
+      incr other
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $hold $other]
+}
+
+set out [open $::env(HOPS_OUT) w]
+puts $out [join {class endpoint slack_ps launch capture launch_clk_ps capture_clk_ps hold_buffers other_buffers same_leaf distance_um tree_depth} "\t"]
+set counts {}
+set unslacked 0
+proc ::slack_of {pin} {
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || abs($slack) > 1e9} {
+    return ""
+  }
+  return $slack
+}
+
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  set slack [::slack_of $pin]
+  if {$slack eq ""} {
+    incr unslacked
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $out [join [list macro $name [format %.2f $slack] - - - - - - - - -] "\t"]
+    dict incr counts macro
+    continue
+  }
+  if {[[$iterm getMTerm] getName] ne "SI"} {
+    puts $out [join [list func $name [format %.2f $slack] - - - - - - - - -] "\t"]
+    dict incr counts func
+    continue
+  }
+  lassign [::trace_back [$iterm getNet]] kind launch hold other
+  if {$kind eq "flop"} {
+    set launch_clk [::clock_arrival $launch arrival_max_rise]
+    set capture_clk [::clock_arrival $inst arrival_max_rise]
+    set same [expr {[[$launch findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]}]
+    lassign [$launch getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [format %.2f [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+    set launch_name [$launch getName]
+    set launch_clk [expr {$launch_clk eq "" ? "-" : [format %.2f $launch_clk]}]
+  } elseif {$kind eq "port"} {
+    set launch_name $launch
+    set launch_clk -
+    set capture_clk [::clock_arrival $inst arrival_max_rise]
+    set same -
+    set distance -
+  } else {
+    puts "FAIL SI pin $name traces back to $kind [expr {$launch eq "" ? "" : [$launch getName]}]"
+    exit 1
+  }
+  set capture_clk [expr {$capture_clk eq "" ? "-" : [format %.2f $capture_clk]}]
+  puts $out [join [list SI $name [format %.2f $slack] $launch_name [$inst getName] $launch_clk $capture_clk $hold $other $same $distance [::hold_hop_depth $iterm]] "\t"]
+  dict incr counts SI
+}
+foreach port [all_outputs] {
+  set slack [::slack_of $port]
+  if {$slack eq ""} {
+    incr unslacked
+    continue
+  }
+  puts $out [join [list port [get_full_name $port] [format %.2f $slack] - - - - - - - - -] "\t"]
+  dict incr counts port
+}
+close $out
+puts "hops: $corner $parasitics: [dict get $counts SI] SI, [dict get $counts func] func, [dict get $counts macro] macro, [dict get $counts port] port endpoints, $unslacked without a hold check"
