@@ -24,8 +24,9 @@ STAMP_INPUTS_synth = $(FLOW_STAMPS)/yosys.sum flow/ide_tx_func.sdc
 STAMP_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sum flow/stages/floorplan.mk $(FLOORPLAN_HOOKS)
 STAMP_INPUTS_gplace = $(FLOW_STAMPS)/floorplan.sum flow/stages/place.mk flow/hooks/scan_stitch.tcl
 STAMP_INPUTS_place = $(FLOW_STAMPS)/gplace.sum flow/hooks/vt_recover.tcl
-STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
-STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl
+STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl \
+  flow/hooks/scan_restitch.tcl flow/hooks/hold_repair.tcl
+STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl flow/hooks/hold_repair.tcl
 STAMP_INPUTS_route = $(FLOW_STAMPS)/groute.sum
 STAMP_INPUTS_eco = $(FLOW_STAMPS)/route.sum flow/hooks/route_eco.tcl flow/eco_route.tcl
 STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum flow/hooks/final_report.tcl

@@ -1,3 +1,14 @@
+# hold repair by class
+# The stage's own repair held every endpoint to HOLD_SLACK_MARGIN; the far
+# scan hops and the functional paths get their larger margins here, with
+# global-route parasitics, and the new buffers are legalized and routed.
+source [file join [file dirname [info script]] hold_repair.tcl]
+::repair_hold_classes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # timing at global route
 # Read once as the flow sees it, and once with scan held off as in the
 # functional mode of sign-off. The case analysis is taken off again before

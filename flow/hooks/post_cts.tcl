@@ -269,6 +269,21 @@ puts "cts: $upsized late leaves upsized, $downsized early leaves downsized"
 estimate_parasitics -placement
 report_clock_skew
 
+# scan chains in the tree's order, before any hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# port budgets from the finished tree
+# The SDC's port budgets count from the clock pin of the register nearest
+# the mean arrival. Read above, before the SRAM clock buffers, the branch
+# balance and the leaf trim moved the arrivals, it chose a pin that sign-off,
+# reading the same SDC on the finished tree, does not choose: in release 1.1
+# the two lay 9.8 ps apart at FF, so the repair held the input paths to 10 ps
+# less hold slack than sign-off reads (runs/scan_restitch.rst). Read again
+# here, each port delay is set anew from the pin nearest the mean of this
+# tree, which the later stages keep in the SDC that they write.
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
 # timing repair against the built tree
 # The Vt swap by slack would also take clock buffers to LVT, each by its own
 # slack, which spread the tree by 15 ps. They get their masters back after it.
@@ -289,5 +304,7 @@ foreach {inst master} $tree_cells {
 }
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] hold_repair.tcl]
+::repair_hold_classes
 detailed_placement
 check_placement -verbose

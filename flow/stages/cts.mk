@@ -11,7 +11,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # the hook once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold margins by class of endpoint (flow/hooks/hold_repair.tcl), each the
+# largest hold slack that the route and extraction took, at FF, from an
+# endpoint of that class that the released block's tree or global route had
+# left within 10 ps of its 20 ps margin, rounded up to the picosecond
+# (runs/scan_restitch.rst): scan hops whose leaves meet within two levels of
+# the tree 6.8 ps, further apart 16.9 ps, functional paths 12.4 ps.
+export HOLD_SLACK_MARGIN = 7
+export HOLD_MARGIN_FAR = 17
+export HOLD_MARGIN_FUNC = 13
 # Setup is repaired to 40 ps at global route, which extraction has turned
 # into about 60 ps at SS. That holds the 55 ps reserve of the round path and
 # the GHASH loop, whose worst cell was an INVx1 at 177 ps that the repair left
