@@ -6,7 +6,7 @@ JOBS ?= 8
 
 .PHONY: all ci bench cases check-model model signoff-function lint xcheck check-vt scan-shift clock-check \
   floorplan-check power signoff own-checks handoff bump-sources picture reserve-check \
-  hold-count hold-count-faults
+  hold-count hold-count-faults hold-margins
 
 all: bench
 
@@ -68,6 +68,26 @@ hold-count-faults:
 	if ODB=build/hold/planted.odb HOLD_SI_MAX=$(HOLD_SI_MAX) openroad -no_init -no_splash -exit \
 	  scripts/hold_buffers.tcl; then echo "hold-count: the planted hold buffers were not found"; exit 1; fi
 	@echo "hold-count-faults: 1 passed, 0 failed"
+
+# hold slack of every endpoint at the tree, at global route and at
+# sign-off (the parasitics of a sign-off run of the frozen block), and the
+# slack that the route took per class (runs/scan_restitch.rst)
+HOPS = build/hops
+hold-margins:
+	mkdir -p $(HOPS)
+	set -e; for corner in fast slow; do \
+	  spef=$$([ $$corner = fast ] && echo $(SPEF_FAST) || echo $(SPEF_SLOW)); \
+	  for stage in 4_cts:placement 5_1_grt:global_routing 6_final:$$spef; do \
+	    ODB=$(FLOW_RESULTS)/$${stage%%:*}.odb CORNER=$$corner PARASITICS=$${stage#*:} \
+	      HOPS_OUT=$(HOPS)/$${stage%%:*}_$$corner.tsv openroad -no_init -no_splash -exit scripts/hold_hops.tcl \
+	      > $(HOPS)/$${stage%%:*}_$$corner.log 2>&1 || { tail $(HOPS)/$${stage%%:*}_$$corner.log; exit 1; }; \
+	    grep "^hops:" $(HOPS)/$${stage%%:*}_$$corner.log; \
+	  done; \
+	  for stage in 4_cts 5_1_grt; do \
+	    $(PYTHON) scripts/hold_margins.py --stage $(HOPS)/$${stage}_$$corner.tsv --final $(HOPS)/6_final_$$corner.tsv \
+	      --label "$$stage to sign-off, $$corner"; \
+	  done; \
+	done
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/ide_tx

@@ -183,7 +183,9 @@ clk enters at the centre of the north edge. Clock gates (ICG cells with their te
 
 The clk tree is built to an insertion delay of at most 320 ps and a skew of at most 60 ps at every corner, SRAM clock pins included, against limits of 350 ps and 80 ps. The margins of 30 ps and 20 ps are kept for the late kit update, which raises wire capacitance.
 
-Full scan uses eight chains: seven on clk and one on ring_clk, so no chain mixes clocks. Flops are swapped to SDFH after the floorplan and stitched by placement. scan_mode bypasses the reset synchronizers, and no chain ends on a synchronizer's first stage.
+Full scan uses eight chains: seven on clk and one on ring_clk, so no chain mixes clocks. Flops are swapped to SDFH after the floorplan. The chains are stitched by placement after global placement, so that placement sees them, and stitched again once the clock tree is built, in the tree's order: a depth-first walk from each clock port, children latest first, with the flops of one leaf driver in nearest-neighbour order. A hop then joins flops of one leaf driver or, mostly, of two leaves that meet within a level or two of the tree; between sibling leaves the walk runs from the later to the earlier. Where the two clocks agree within a few picoseconds a QN-to-SI hop needs no hold buffer. The seven clk chains are cut from the walk in equal lengths (1,111 flops, the last 1,107) and chain 7 takes the 477 ring_clk flops. scan_mode bypasses the reset synchronizers, and no chain ends on a synchronizer's first stage.
+
+Hold is repaired by class of endpoint, each to the largest hold slack that the route and extraction took from an endpoint of that class on release 1.1 (runs/scan_restitch.rst): 7 ps for a scan hop whose leaves meet within two levels of the tree, 17 ps for a scan hop between leaves further apart or from a scan port, and 13 ps for every functional endpoint (D and enable pins, SRAM inputs, outputs). The repair runs after the tree and again after the global route.
 
 Resets
 ------

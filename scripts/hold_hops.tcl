@@ -70,6 +70,15 @@ if {$parasitics eq "placement"} {
   puts "FAIL no parasitics $parasitics"
   exit 1
 }
+# Sign-off reads the SDC after the parasitics, so the port budgets' reference
+# pins (the register nearest the mean clock arrival) are chosen on them; the
+# SDC is read again here for the same choice.
+read_sdc [file join $root flow ide_tx_func.sdc]
+foreach clock {clk ring_clk} {
+  foreach {key pin} [array get ::clock_arrival::chosen $clock,*] {
+    puts "hops: $clock port budgets from [get_full_name $pin]"
+  }
+}
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]

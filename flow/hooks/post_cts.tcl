@@ -274,13 +274,11 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # port budgets from the finished tree
 # The SDC's port budgets count from the clock pin of the register nearest
-# the mean arrival. Read above, before the SRAM clock buffers, the branch
-# balance and the leaf trim moved the arrivals, it chose a pin that sign-off,
-# reading the same SDC on the finished tree, does not choose: in release 1.1
-# the two lay 9.8 ps apart at FF, so the repair held the input paths to 10 ps
-# less hold slack than sign-off reads (runs/scan_restitch.rst). Read again
-# here, each port delay is set anew from the pin nearest the mean of this
-# tree, which the later stages keep in the SDC that they write.
+# the mean arrival, chosen when the SDC is read. It was read above, before
+# the SRAM clock buffers, the branch balance and the leaf trim moved the
+# arrivals; read again here, the pin is chosen on the finished tree, as
+# sign-off chooses it on the routed one, and each port delay is set anew.
+# The later stages keep that pin in the SDC that they write.
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
