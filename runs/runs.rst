@@ -920,3 +920,193 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - release.rst
+   * - ps-rel11
+     - ``signoff run signoff/ide_tx.toml --only parasitics,slack -j 8`` on release 1.1's frozen block (rebuild-3), alone: parasitics and slack passed (3 and 42 items), 3 min 25 s; SS, FF and TT SPEF for the hold measurement
+     - +46.4
+     -
+     - +4.2 (FF)
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - holdcount-rel11
+     - ``make hold-count`` on release 1.1's 6_final.odb and 4_cts.odb: 7,392 and 7,228 hold buffers, 6,857 and 6,742 serving SI pins, 538.9 um2 (4.02% of the cell area) on 6_final; fails the bar of 1,000 as it should
+     -
+     -
+     -
+     -
+     -
+     - 13,409
+     - 110,102
+     - scan_restitch.rst
+   * - faults-rel11
+     - ``make hold-count-faults ODB=...`` on release 1.1's 6_final.odb: 1,001 hold buffers planted in front of SI pins, the count reads 7,858 and fails; 7 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - power-rel11
+     - ``POWER_BUILD=build/power-rel11 scripts/power_check.sh`` on release 1.1's 6_final.odb and 6_final.spef, 2 threads, beside the flow: the figures of power-4 (53.143 mW workload, 6.470 mW idle, 12.17%); hold buffers 0.397 mW in the workload (0.75% of the standard cells), 12 min 25 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - hops-rel11
+     - ``scripts/hold_hops.tcl`` on release 1.1's 4_cts.odb (placement estimate), 5_1_grt.odb (global route) and 6_final.odb (ps-rel11's SPEF) at FF and SS, each in a session of its own (45 s to 1 min 25 s, 1.1 to 1.8 GB); ``scripts/hold_margins.py``: largest loss to sign-off in the window at FF 6.8, 16.9 and 12.4 ps (near hops, far hops, functional, from global route)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - restitch-test
+     - flow/hooks/scan_restitch.tcl on release 1.1's 4_cts.odb in a session of its own: 8,250 flops stitched in 14 s, 6,506 hold buffers left on old hops removed; least SI hop slack 13.1 ps at FF without hold buffers; 7,341 hops on one leaf, 901 between leaves; hops 22.2 mm against 29.6 mm
+     -
+     -
+     - +13.1 (FF, SI)
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - repair-test
+     - flow/hooks/hold_repair.tcl on restitch-test's database at FF alone (margins 7, 17, 13 ps): 8,207 near hops, 43 far; 5 hold buffers inserted, 1 serving SI pins; 51 s
+     -
+     -
+     - +9.0 (FF)
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - groute-restitch-1
+     - ``make groute FLOW_CORES=8`` from the placed database with the stitch after the tree: stopped in the tree stage's hook (a global variable that ORFS's hook scope does not hold), about 10 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - groute-restitch-2
+     - ``make groute FLOW_CORES=8``, alone: tree 13 min, global route 10 min; 376 hold buffers after the tree (1 on SI), 446 after global route (2 on SI); no overflow, 864,817 um of global route (883,388 um in release 1.1)
+     - +42.7 (scan held off)
+     - 0
+     - +8.3
+     - 0
+     -
+     - 12,908
+     - 103,177
+     - scan_restitch.rst
+   * - finish-restitch-3
+     - ``make finish FLOW_CORES=8`` from the placed database at 6c13f50 (chains stitched by the tree, hold margins by class, SDC read again after the tree), alone: 1 h 44 min; detailed route 1 h 14 min 54 s, 36.3 GB, 25 iterations to 0 violations; 376 hold buffers after the tree, 446 after global route (2 on SI), no overflow
+     - +42.7 (global route, scan held off)
+     - 0
+     - +8.3 (global route)
+     - 0
+     - 0
+     - 12,908
+     - 103,175
+     - scan_restitch.rst
+   * - holdcount-r3
+     - ``make hold-count`` on finish-restitch-3's 6_final.odb (and 4_cts.odb): 446 hold buffers (376), 2 serving SI pins (1), 32.5 um2, 0.25% of the cell area: PASS
+     -
+     -
+     -
+     -
+     -
+     - 12,908
+     - 103,175
+     - scan_restitch.rst
+   * - faults-r3
+     - ``make hold-count-faults`` on finish-restitch-3: 1,001 hold buffers planted in front of SI pins, the count reads 1,003 and fails, as it must; 11 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - power-r3
+     - ``make power`` on finish-restitch-3 (6_final.spef), beside se7: workload 52.782 mW of standard cells (53.143 in release 1.1), idle 6.465 mW, 12.25% (limit 15%); hold buffers 0.036 mW in the workload; gate-level tx_busy_pct 100.00; 21 min 37 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - se7
+     - ``signoff run signoff/ide_tx.toml --release -j 12`` on finish-restitch-3, alone but for power-r3: SIGNOFF FAIL on the record check alone (cell area 12,908 against the recorded 13,409, outside 2%); the other 29 checks passed, 53 min 16 s, 28.5 GB max RSS; setup +60.2 ps SS, hold +7.6 ps FF (+20.3 SS), IR 1.94/2.38%, 92.40 mW, wire 687,390 um
+     - +60.2
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 12,908
+     -
+     - scan_restitch.rst
+   * - hops-r3
+     - ``scripts/hold_hops.tcl`` on finish-restitch-3's 4_cts.odb, 5_1_grt.odb and 6_final.odb (se7's SPEF) at FF and SS; largest loss from global route to sign-off in each class's window from its margin: 3.1 ps near hops, 9.5 ps far hops, 9.2 ps functional; least FF hold 7.6 ps
+     -
+     -
+     - +7.6 (FF)
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - vt-r3
+     - ``make check-vt`` on finish-restitch-3: SLVT 14.6% (15,020 of 103,175), limit 35%: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - fp-r3
+     - ``make floorplan-check`` on finish-restitch-3's 6_final.odb: outline, macros, pins and 8,250 scan flops as frozen, 0 failures
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - reserve-r3
+     - ``make reserve-check`` on finish-restitch-3 with se7's SS SPEF: round path +89.1 ps, GHASH loop +183.9 ps (reserve 55 ps): 2 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
+   * - clock-r3
+     - ``make clock-check`` on finish-restitch-3 with se7's SPEF: clk insertion 298.7 ps SS, 192.8 ps FF; skew 71.9 ps SS (60 ps target missed, limit 80), 45.2 ps FF; 16 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst
