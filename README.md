@@ -4,7 +4,7 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 ![ide_tx after routing](runs/ide_tx_routed.png)
 
-The routed block from the final database of finish-ru4-3, the third routed pass, drawn by `make picture`.
+The routed block from the final database of finish-restitch-3 (the scan chains stitched by the clock tree, below), drawn by `make picture`; release 1.1's block (finish-ru4-3) has the same placement.
 
 ![ide_tx after the kit-update ECO](runs/ide_tx_eco_wires.png)
 
@@ -12,9 +12,25 @@ The kit-update ECO of release 1.1 (eco-14) against the frozen route, drawn by `m
 
 Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1, rel-2 and rel-3) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
-Version: 1.1. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
+Version: 1.1, as built by the files of commit 17df7a5. From commit 6c13f50 on, main's flow builds another frozen block, with its scan chains stitched by the clock tree (next section), which is not yet released. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
 Open items: the release runs of both versions ran in two parts on one build folder (release 1.1's: rebuild-2's `make finish` from an empty build folder, then rel-3), never as one command from an empty folder, which would take about 6 h. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) ran again on the block with the current scripts (eco-15): the same violations per iteration as eco-5 and the same DEF and netlist by md5 (the .odb file differs; what differs inside was not read), and SIGNOFF PASS with the release bars (se6, 31 checks). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; check-2 found the same 52 in one box on the routed and the final database alike, 41 of them at nine gaps between two via pads of one net that a wire of the net covers in the database, so the check misses some of a net's own wire as it reads the database back; why only those was not found. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv still holds release 1.0's recorded ECO figures (se1 on eco-5); se5's lie within their tolerances, and the file is rewritten only by a whole run with `--record`.
+
+## Work towards release 1.2: scan chains by the clock tree
+
+Release 1.1's frozen block carries 7,392 hold buffers, 6,857 of them in front of SI pins, because the chains were stitched after global placement, before the tree existed, and every endpoint was repaired to one 20 ps hold margin (runs/scan_restitch.rst). The flow on main now stitches the chains again once the tree is built, in the tree's order, and repairs hold to margins derived by class from release 1.1's losses to sign-off: 7 ps for a scan hop whose leaves meet within two levels of the tree, 17 ps for other scan hops and 13 ps for functional endpoints (doc/ide_tx.rst, "Clocks, gating and scan"). The RTL, outline, macro and pin places, grid and SDC are release 1.1's. The frozen block that it builds (finish-restitch-3, from release 1.1's placed database) has:
+
+| figure | release 1.1 | run | finish-restitch-3 | run |
+|---|---|---|---|---|
+| hold buffers serving SI pins (at most 1,000) | 6,857 of 7,392 | holdcount-rel11 | 2 of 446 | holdcount-r3 |
+| cell area | 13,409.3 um2 | runs/signoff.csv | 12,908.4 um2 | se7 |
+| standard-cell power, workload / idle | 53.14 / 6.47 mW (12.17%) | power-rel11 | 52.78 / 6.47 mW (12.25%) | power-r3 |
+| setup at SS / hold at FF | +46.4 / +4.2 ps | rel-1 | +60.2 / +7.6 ps | se7 |
+| round path / GHASH loop at freeze | +73.3 / +192.9 ps | rel-1 | +89.1 / +183.9 ps | reserve-r3 |
+| clk insertion / skew at SS | 298.7 / 72.6 ps | rel-1 | 298.7 / 71.9 ps (60 ps target missed) | clock-r3 |
+| SLVT, IR drop VDD / VSS | 13.8%, 1.94 / 2.36% | rel-1 | 14.6%, 1.94 / 2.38% | vt-r3, se7 |
+
+`signoff run signoff/ide_tx.toml --release` on it (se7) passed every check but the record, whose cell area it moved by more than 2% (12,908 against the recorded 13,409), and se8 writes runs/signoff.csv again with `--record`. Not yet done for release 1.2: the release run of the frozen block against the new record, the kit-update ECO on the new frozen block (its hold margin and slew target derived as for hold), its sign-off with `--record` and `--release`, `make handoff` from it, the ECO picture, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then the release is 1.1, and the table below gives its figures.
 
 ## Targets
 
@@ -79,7 +95,8 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make handoff` | from the ECO database (`HANDOFF_DB=base` for the frozen block): GDS, final netlist, SDC by mode and corner with the budgets as numbers, abstract LEF, Liberty and SPEF per corner, and the ECO scripts, under build/handoff |
 | `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
 | `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
-| `make power` | standard-cell idle power against the sustained workload on the final database |
+| `make power` | standard-cell idle power against the sustained workload on the final database, with the hold buffers' share by class |
+| `make hold-count`, `make hold-count-faults`, `make hold-margins` | hold buffers by what they drive (at most `HOLD_SI_MAX`, 1,000, may serve SI pins), the count on 1,001 planted ones, and each endpoint's hold slack at the tree, at global route and at sign-off with the slack lost per class (needs a sign-off run's parasitics) |
 | `make floorplan-check ODB=...` | the frozen outline, macro places, pin sides, routing layers and scan chains of a placed database |
 | `make eco` | the repair stage on the routed block (port buffers, slew, hold) into a database of its own, routed whole again |
 | `make picture`, `make eco-picture` | the pictures above, from the final DEF, and from the ECO's and the frozen final DEF (scripts/eco_picture.py) |
