@@ -1110,3 +1110,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - scan_restitch.rst
+   * - se8
+     - ``signoff run signoff/ide_tx.toml --record -j 12`` on finish-restitch-3, alone: SIGNOFF PASS, 29 passed (record written, not compared), 46 min 16 s, 28.7 GB max RSS; runs/signoff.csv's ide_tx rows now hold cell area 12,908.4 um2, setup +60.2 ps, hold +7.6 ps, 92.40 mW, 687,393 um
+     - +60.2
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 12,908
+     -
+     - scan_restitch.rst

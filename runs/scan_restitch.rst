@@ -386,8 +386,16 @@ Before and after
      - 687,390 um
      - se7
 
+``se8`` (``signoff run signoff/ide_tx.toml --record``) then gave SIGNOFF
+PASS on the same database (29 checks, the record written) and wrote the
+frozen block's rows of ``runs/signoff.csv`` again; the ECO's rows still
+hold release 1.0's figures until the ECO's own run with ``--record``.
+
 Still open
 ~~~~~~~~~~
+
+* ``signoff run signoff/ide_tx.toml --release`` against the new record
+  has not run (se7 ran before it was written).
 
 * The kit-update ECO has not run on the new frozen block; its hold margin
   (``ECO_HOLD_MARGIN``, 10 ps) and its slew target are not yet derived,
