@@ -1120,3 +1120,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 12,908
      -
      - scan_restitch.rst
+   * - scan-r3
+     - ``make scan-shift ODB=...`` on finish-restitch-3's 6_final.odb, beside ci-clone-3: 8 chains shift their pattern through (1,111 flops each on chains 0 to 5, 1,107 on chain 6, 477 on chain 7, all inverting), all 8,250 scan flops traced; 9 passed, 3 min 52 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_restitch.rst

@@ -386,6 +386,10 @@ Before and after
      - 687,390 um
      - se7
 
+``scan-r3`` (``make scan-shift``) shifted a pattern through all eight
+chains of the new block (9 passed), and ``fp-r3`` found every scan flop
+on a chain.
+
 ``se8`` (``signoff run signoff/ide_tx.toml --record``) then gave SIGNOFF
 PASS on the same database (29 checks, the record written) and wrote the
 frozen block's rows of ``runs/signoff.csv`` again; the ECO's rows still
