@@ -29,6 +29,7 @@ Release 1.1's frozen block carries 7,392 hold buffers, 6,857 of them in front of
 | round path / GHASH loop at freeze | +73.3 / +192.9 ps | rel-1 | +89.1 / +183.9 ps | reserve-r3 |
 | clk insertion / skew at SS | 298.7 / 72.6 ps | rel-1 | 298.7 / 71.9 ps (60 ps target missed) | clock-r3 |
 | SLVT, IR drop VDD / VSS | 13.8%, 1.94 / 2.36% | rel-1 | 14.6%, 1.94 / 2.38% | vt-r3, se7 |
+| scan chains | 8 shift through | rel-1 | 8 shift through (1,111 flops each on chains 0 to 5, 1,107, 477) | scan-r3 |
 
 `signoff run signoff/ide_tx.toml --release` on it (se7) passed every check but the record, whose cell area it moved by more than 2% (12,908 against the recorded 13,409); se8 (`--record`) then gave SIGNOFF PASS and wrote the frozen block's rows of runs/signoff.csv again. The ECO's rows there still hold release 1.0's figures. Not yet done for release 1.2: `signoff run --release` of the frozen block against the new record, the kit-update ECO on the new frozen block (its hold margin and slew target derived as for hold), its sign-off with `--record` and `--release`, `make handoff` from it, the ECO picture, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then the release is 1.1, and the table below gives its figures.
 
