@@ -333,7 +333,7 @@ eco-checks: check-banned check-eco-changes
 # again from the first round's database: ecoround1 (edits, repair, first
 # route) and ecokit (repair round, final report and GDS).
 STAMP_INPUTS_ecoround1 = $(FLOW_STAMPS)/finish.sum eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl flow/eco_route.tcl \
-  eco/def_wires.py eco/ripup_pass.tcl
+  eco/def_wires.py eco/ripup_pass.tcl flow/hooks/hold_repair.tcl scripts/hold_table.tcl scripts/slew_table.tcl
 STAMP_INPUTS_ecokit = $(FLOW_STAMPS)/ecoround1.sum flow/hooks/final_report.tcl
 # The ECO's sessions run with nothing large beside them (the detailed route
 # holds about 39 GB), so they take more threads than the flow's stages. The

@@ -309,12 +309,42 @@ puts "eco: rebuilt AND4 $count(AND4), OR4 $count(OR4), NAND4 $count(NAND4), NOR4
 # repair with the banned cells excluded
 # The updated capacitance took the worst setup path at SS from +34.1 ps to
 # +3.8 ps, so the setup margin of 30 ps wins that back for the detailed
-# route. The hold margin is that of the repair stage on the routed block.
+# route.
+# Slew: the nets that the repair changes are estimated from Steiner trees,
+# and their route then moves their slew. On the frozen block, nets that the
+# placement estimate put between half the limit and the limit rose by up to
+# 81.4 ps to sign-off, 25.4% of the 320 ps limit (runs/eco_margins.rst), so
+# the repair aims ECO_SLEW_MARGIN = 26% below the limit.
+# Hold by class: a scan hop joins two flops that the update does not change,
+# over a kept wire, and kept wires lose nothing to extraction (the flow's
+# extraction and sign-off's gave the same hold slack at every endpoint of
+# the frozen block). The round keeps the clock tree's cells and routes again
+# only its upper nets with a non-default rule, from their own guides;
+# release 1.1's round repaired every endpoint to 10 ps and read 9.6 ps at
+# worst after its route (sign-off 9.8 ps), so no endpoint at the margin lost
+# more than 0.4 ps. The scan hops are repaired to ECO_HOLD_MARGIN_SI = 1 ps,
+# and every other endpoint, whose path may pass a rewired net, keeps the
+# 10 ps of release 1.1 (ECO_HOLD_MARGIN). Each class's loss on this round is
+# written below (tables before and after the route, runs/eco_margins.rst).
 set setup_margin [setting ECO_SETUP_MARGIN 30]
 set hold_margin [setting ECO_HOLD_MARGIN 10]
-repair_design
+set hold_margin_si [setting ECO_HOLD_MARGIN_SI 1]
+set slew_margin [setting ECO_SLEW_MARGIN 26]
+if {$hold_margin_si > $hold_margin} {
+  error "eco: the scan hops' hold margin ($hold_margin_si) is above the other endpoints' ($hold_margin)"
+}
+source [file join [file dirname [info script]] .. flow hooks hold_repair.tcl]
+source [file join [file dirname [info script]] .. scripts hold_table.tcl]
+source [file join [file dirname [info script]] .. scripts slew_table.tcl]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+lassign [::hold_endpoint_classes] near far func
+set scan_hops [concat $near $far]
+puts "eco: hold repair of [llength $func] endpoints to $hold_margin ps, then of [llength $scan_hops] scan hops to $hold_margin_si ps"
+set_false_path -hold -to $scan_hops
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to $scan_hops
+repair_timing -hold -hold_margin $hold_margin_si
 
 proc count_changes {} {
   set added 0
@@ -347,8 +377,25 @@ proc count_changes {} {
 count_changes
 
 if {!$skip_route} {
+  # hold slack of every endpoint and slew of every net as the repair left
+  # them, with the changed nets estimated (both corners loaded: the worst)
+  # (a table that cannot be written is reported and left missing, so that
+  # its comparison fails; the round goes on)
+  foreach {kind command file} {hold ::write_hold_table kit_eco_hold_estimated.tsv
+      slew ::write_slew_table kit_eco_slews_estimated.tsv} {
+    file delete $reports/$file
+    if {[catch {$command $reports/$file} result]} {
+      file delete $reports/$file
+      puts "eco: $kind table before the route not written: $result"
+    } else {
+      puts "eco: $kind table before the route: $result"
+    }
+  }
   source [file join [file dirname [info script]] .. flow eco_route.tcl]
   write_db $out
+  set handle [open $reports/kit_eco_rewired.txt w]
+  puts $handle [join [lsort -unique [concat [dict keys $rewired] $ndr_nets]] "\n"]
+  close $handle
   file copy -force [file rootname $frozen].sdc [file rootname $out].sdc
 
   # timing on the new wires with the updated rules
@@ -357,6 +404,16 @@ if {!$skip_route} {
   read_spef -corner slow $reports/kit_eco_after.spef
   read_spef -corner fast $reports/kit_eco_after.spef
   report_state after
+  foreach {kind command file} {hold ::write_hold_table kit_eco_hold_after.tsv
+      slew ::write_slew_table kit_eco_slews_after.tsv} {
+    file delete $reports/$file
+    if {[catch {$command $reports/$file} result]} {
+      file delete $reports/$file
+      puts "eco: $kind table after the route not written: $result"
+    } else {
+      puts "eco: $kind table after the route: $result"
+    }
+  }
 } else {
   # legalize the edits alone, as the routing half of the round does
   set locked {}
@@ -400,4 +457,14 @@ if {!$skip_route} {
   }
   puts "eco: [dict size $estimated] nets estimated"
   report_state estimated
+  foreach {kind command file} {hold ::write_hold_table kit_eco_hold_estimated.tsv
+      slew ::write_slew_table kit_eco_slews_estimated.tsv} {
+    file delete $reports/$file
+    if {[catch {$command $reports/$file} result]} {
+      file delete $reports/$file
+      puts "eco: $kind table of the estimate not written: $result"
+    } else {
+      puts "eco: $kind table of the estimate: $result"
+    }
+  }
 }
