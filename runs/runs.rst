@@ -1130,3 +1130,53 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - scan_restitch.rst
+   * - ext-r3
+     - ``scripts/hold_hops.tcl`` (FF) and ``scripts/net_slews.tcl`` (SS) on finish-restitch-3's 6_final.odb with the flow's extraction (6_final.spef) against se7's sign-off parasitics: hold loss 0.00 ps at all 17,472 endpoints, slew change 0.00 ps on all 102,257 signal nets
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - slew-r3
+     - ``scripts/net_slews.tcl`` on finish-restitch-3's 4_cts.odb (placement estimate) against 6_final.odb with se7's SS parasitics, ``scripts/slew_moves.py``: 101,743 nets compared, largest rise 81.43 ps among nets estimated from 160 ps (25.4% of the 320 ps limit), 0 nets over the limit
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - trial-r3a
+     - ``make eco-kit-trial ECO_CORES=3`` on finish-restitch-3 with release 1.1's repair (slew at the limit, hold 10 ps everywhere), beside se9: 2 slew nets, 14 hold buffers, 17 added and 31 resized beyond the replacements; estimate +32.5 ps setup SS, +10.1 ps hold FF; 11 min 6 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - trial-r3b
+     - ``make eco-kit-trial ECO_CORES=3`` with the derived margins (slew 26%, hold 10 ps functional, 1 ps scan hops), beside se9: 77 slew nets (30 resized, 94 buffers), 9 hold buffers, none on scan hops, 104 added and 43 resized beyond the replacements; estimate +35.0 ps setup SS, +8.4 ps hold FF; 12 min 23 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - se9
+     - ``signoff run signoff/ide_tx.toml --release -j 12`` on finish-restitch-3 against se8's record, beside the two trials and the measurements above: SIGNOFF PASS, 30 passed (record 22 of 22), 48 min 51 s; setup +60.2 ps, hold +7.6 ps, 92.40 mW, cell area 12,908 um2
+     - +60.2
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 12,908
+     -
+     - eco_margins.rst

@@ -398,13 +398,12 @@ hold release 1.0's figures until the ECO's own run with ``--record``.
 Still open
 ~~~~~~~~~~
 
-* ``signoff run signoff/ide_tx.toml --release`` against the new record
-  has not run (se7 ran before it was written).
+* ``se9`` (``signoff run signoff/ide_tx.toml --release``) then ran against
+  the new record: SIGNOFF PASS, 30 checks, every figure as in se8.
 
-* The kit-update ECO has not run on the new frozen block; its hold margin
-  (``ECO_HOLD_MARGIN``, 10 ps) and its slew target are not yet derived,
-  and a 10 ps margin would buffer the near hops that the new block leaves
-  between 8.5 and 10 ps at FF.
+* The kit-update ECO's margins on the new frozen block are derived in
+  ``eco_margins.rst`` (hold 1 ps on scan hops and 10 ps elsewhere, slew
+  26% below the limit), which gives its round too.
 * The clk skew at SS still misses the design review's 60 ps build target
   (71.9 ps, within the 80 ps limit); the stitch does not change the tree.
 
