@@ -157,7 +157,8 @@ handoff: $(if $(filter eco,$(HANDOFF_DB)),eco-kit,finish)
 	mkdir -p $(HANDOFF)/eco
 	cp $(dir $(HANDOFF_ODB))6_final.gds $(HANDOFF)/ide_tx.gds
 	cp $(dir $(HANDOFF_ODB))6_final.v $(HANDOFF)/ide_tx.v
-	cp eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl eco/ripup_pass.tcl eco/def_wires.py flow/eco_route.tcl $(HANDOFF)/eco/
+	cp eco/kit_update.py eco/kit_eco.tcl eco/extract_spef.tcl eco/ripup_pass.tcl eco/def_wires.py flow/eco_route.tcl \
+	  flow/hooks/hold_repair.tcl scripts/hold_table.tcl scripts/slew_table.tcl $(HANDOFF)/eco/
 	grep -v set_driving_cell flow/ide_tx_func.sdc > $(HANDOFF)/views.sdc
 	for corner in slow fast; do \
 	  spef=$(HANDOFF_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \

@@ -312,7 +312,12 @@ reports timing with the changed nets estimated.
    * - ``ECO_REPORTS``
      - ``build/eco/reports``, or ``build/eco/trial``
    * - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
-     - 30 ps, 10 ps
+     - 30 ps, 10 ps (``ECO_HOLD_MARGIN`` holds for every endpoint but
+       the scan hops)
+   * - ``ECO_HOLD_MARGIN_SI``, ``ECO_SLEW_MARGIN``
+     - 1 ps for the scan hops, 26% below the slew limit (derived in
+       ``eco_margins.rst``; release 1.1 repaired the scan hops to 10 ps and
+       the slew to the limit itself)
    * - ``ECO_THREADS``
      - 4 (``make eco-kit`` gives the flow's 8)
    * - ``ECO_ROUTE``
