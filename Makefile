@@ -354,8 +354,12 @@ ECO_ROUND ?= kept
 # On the round over kept wires, the first detailed route may end at
 # ECO_FIRST_END_ITER and ECO_RIPUP_PASSES further passes (eco/ripup_pass.tcl)
 # then route again the nets named in or near a violation left, each in a
-# session of its own, to iteration ECO_RIPUP_END_ITER.
-ECO_RIPUP_PASSES ?= 0
+# session of its own, to iteration ECO_RIPUP_END_ITER. On the frozen block
+# stitched by the tree, the first route left 253 violations at iteration 64
+# (10 at its best, iterations 13 to 16) in the densest S-box rows, where
+# release 1.1's round (eco-14) had reached 0; one pass follows it
+# (runs/eco_margins.rst, eco-16).
+ECO_RIPUP_PASSES ?= 1
 ECO_FIRST_END_ITER ?= 64
 ECO_RIPUP_END_ITER ?= 64
 ECO_RIPUP_MARGIN ?= 1.0

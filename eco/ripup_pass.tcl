@@ -120,6 +120,20 @@ foreach violation $violations {
 }
 
 # nets with a wire shape within the margin of a violation
+# A net with a non-default rule (the clock tree's upper nets) is routed
+# again from its guide in every pass, as the round routes it
+# (flow/eco_route.tcl): kept in a session of its own, its tapered pin
+# segments are read back with the rule's double spacing against the supply
+# rails and pins, which the router cannot mend on a net without guides
+# (eco-16, a first pass that kept them: 62 violations after 5 iterations,
+# each on a clock net).
+set ndr_routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && ![dict exists $rip [$net getName]]} {
+    dict set rip [$net getName] 1
+    incr ndr_routed
+  }
+}
 set near 0
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -186,7 +200,7 @@ foreach name [lsort [dict keys $rip]] {
 }
 close $fh
 file rename -force $report $report-pass[expr {$number - 1}]
-puts "pass $number: [llength $violations] violations left, $named nets named in them and $near nets within $margin um routed again ($routed nets), to iteration $end_iter"
+puts "pass $number: [llength $violations] violations left, $named nets named in them and $near nets within $margin um routed again ($routed nets), to iteration $end_iter; $ndr_routed further nets with a non-default rule"
 detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1 -drc_report_iter_step 5
 puts "pass $number: [detailed_route_num_drvs] violations after detailed route"
 
