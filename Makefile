@@ -131,7 +131,7 @@ signoff:
 	cat $(SIGNOFF_LOGS)/own-checks.log; \
 	if [ $$eco -ne 0 ]; then echo "signoff: the ECO failed"; exit 1; fi; \
 	echo "signoff: ECO database and its own checks from $$(date -u +%H:%M:%S)"; \
-	$(MAKE) -k eco-own-checks ECO_CLOCK_CHECK=0 > $(SIGNOFF_LOGS)/eco-own-checks.log 2>&1 & own=$$!; \
+	$(MAKE) -k eco-own-checks ECO_CLOCK_CHECK=0 KIT_READY=1 > $(SIGNOFF_LOGS)/eco-own-checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/ide_tx_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	wait $$own || { status=1; echo "signoff: an own check of the ECO database failed"; }; \
 	cat $(SIGNOFF_LOGS)/eco-own-checks.log; \
@@ -200,10 +200,16 @@ WIRE_RC_CMD = $(PYTHON) eco/def_wires.py wire-rc --frozen $(FROZEN_DEF) \
 kit-update:
 	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT)
 
-check-banned: kit-update
+# kit_update.py takes its old outputs away before it writes them again, so a
+# sign-off run of the ECO database that starts beside it finds no extraction
+# rules (se10: every check that extracts stopped). KIT_READY=1 leaves the
+# kit as the ECO made it, for the own checks beside that run.
+KIT_UPDATE = $(if $(filter 1,$(KIT_READY)),,kit-update)
+
+check-banned: $(KIT_UPDATE)
 	ODB=$(BANNED_ODB) BANNED=$(ECO_KIT)/banned_cells.txt $(ECO_OPENROAD) scripts/check_banned.tcl
 
-check-eco-changes: kit-update
+check-eco-changes: $(KIT_UPDATE)
 	FROZEN_ODB=$(FROZEN_ODB) ECO_ODB=$(ECO_ODB) BANNED=$(ECO_KIT)/banned_cells.txt \
 	  $(ECO_OPENROAD) scripts/check_eco_changes.tcl
 

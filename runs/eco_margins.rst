@@ -153,3 +153,139 @@ view of ``report_state``) gave +11.7 ps of setup on the round path
 +35.0 ps with scan free; the two views agreed before the edits. Why they
 part on the estimate was not found; the round's own extraction after the
 route reads both views again.
+
+The round on the new frozen block (eco-16)
+------------------------------------------
+
+``make eco-kit`` (``ECO_ROUND=kept``, 12 threads) on finish-restitch-3,
+alone. Its first session ran with the margins above:
+
+* edits: 7,762 banned instances, as in trial-r3b; repair: 77 slew nets (30
+  resized, 94 buffers in 49 nets), 1 buffer and 39 resized for setup,
+  9 hold buffers for functional endpoints and none for scan hops; beyond
+  the replacements 104 added and 43 resized, none moved;
+* 10,046 instances changed (5,575 Vt swaps in place), 15,416 nets rewired
+  (4,314 of them kept nets under whose M1 or M2 wire a cell changed),
+  90,054 nets kept their wires, 25 clock nets with a non-default rule
+  routed again from their guides;
+* detailed route of 15,441 nets: 36,142 / 3,571 / 1,910 / 129 / 38 / 23 /
+  23 / 13 / 12 ... violations, 10 at its best (iterations 13 to 16), then
+  rising as the router widened its boxes, 253 at iteration 64 (1 h 21 min
+  for the session, 40.5 GB peak). They lay in the densest S-box rows of
+  ``u_ring/g_unit[0].g_inject.u_round`` (around x 55 um, y 92 um and
+  x 88 um, y 86 um): end-of-line and spacing violations between two
+  rewired nets of one S-box. Release 1.1's round (eco-14) had reached 0 in
+  10 iterations on release 1.1's block.
+
+The route was stopped there (the make target was ended after the session
+had written its database), and one pass of ``eco/ripup_pass.tcl`` followed
+on the same database, with the recipe's settings (``ECO_RIPUP_PASSES=1``,
+margin 1 um, to iteration 64, 12 threads):
+
+* a first pass routed again the 125 nets named in the violations and the
+  985 within 1 um; it kept the tree's nets with a non-default rule, and
+  stalled at 62 violations after 5 iterations, every one of them between
+  such a clock net (``clknet_1_0_0_clk_ring``, ``clknet_0_clk_ghash``, ...)
+  and a rail or a pin: read back in a session of its own, the tapered pin
+  segments of a kept rule net are held to the rule's spacing, as the round
+  found on eco-8. It was stopped;
+* the pass now routes those nets again from their guides, as the round
+  does. From the same database: 125 named, 983 near and 25 rule nets (1,133
+  nets), violations 1,863 / 140 / 89 / 6 / 5 / 5 / 1 / 1 / 0, in 25 min
+  34 s at 37.3 GB.
+
+``ECO_RIPUP_PASSES`` is now 1 by default, so ``make eco-kit`` runs this
+round and pass from a clean build; the build folder's stamp was written
+for it by hand, since the pass ran outside make on the database that the
+round had written (the route is repeatable at a fixed thread count:
+eco-14 was made again equal by md5 in rel-3).
+
+What the round's route took, per class (``eco-16``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round's tables before its route (changed nets estimated) and after it
+(every net extracted with the update's rules, which are sign-off's view of
+the wires, ``ext-r3``), with both corners loaded, before the ripup pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - loss p99 (ps)
+     - largest loss (ps)
+     - in the 0 to 12 ps window: endpoints, largest loss
+     - least slack after the route (ps)
+   * - scan hop, near
+     - 8,207
+     - 0.56
+     - 8.41
+     - 7, 0.25
+     - 8.22
+   * - scan hop, far
+     - 43
+     - 5.81
+     - 5.81
+     - 1, -0.40
+     - 10.47
+   * - functional
+     - 9,222
+     - 1.59
+     - 9.03
+     - 16, 2.94
+     - 8.43
+
+The scan hops that the repair left near its 1 ps margin lost at most
+0.25 ps; the functional endpoints near the 10 ps margin lost up to 2.94 ps.
+Slew on the 15,346 rewired nets with the same driver and loads rose by
+0.62 ps at the median, 14.19 ps at p99 and 66.52 ps at most
+(``u_ring/g_unit[1].g_middle.u_round/_0164_``, 200.84 to 267.36 ps);
+among the 65 estimated at 160 ps or more the largest rise was the same
+66.52 ps, 20.8% of the limit, inside the 26% margin; no net ended over
+the limit. After the route: setup +22.5 ps at SS, hold +8.2 ps at FF,
+round path +25.6 ps, GHASH loop +122.8 ps, no slew or capacitance
+violation.
+
+The repair round (eco-16)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-kit`` then ran the repair round on the first round's database
+(after the pass) and the final report and GDS, 39 min 25 s at 40.7 GB:
+before it, +22.6 ps setup at SS and +8.1 ps hold at FF; the repair at the
+same margins mended 12 slew nets (4 resized, 13 buffers in 8 nets), resized
+5 cells for setup and added 2 hold buffers; 38 instances changed, 97 nets
+rewired, detailed route of 122 nets: 577 / 13 / 5 / 1 / 1 / 1 / 1 / 0.
+After it: setup +32.0 ps at SS, hold +8.1 ps at FF, round path +33.6 ps,
+GHASH loop +122.3 ps, no slew or capacitance violation; the worst slew of
+any signal net is 244.7 ps at SS (``lookup_iv[90]``), where release 1.1's
+ECO had 319.5 ps (se5). On this round's 95 rewired nets the route raised
+slew by 35.0 ps at most; the hold of the scan hops near their margin moved
+by 0.00 ps, of the functional endpoints near theirs by 1.12 ps at most.
+
+6_final.odb md5 bc1119ce1262..., .def cc05eebcbd6b..., .v e1bc2d968794...;
+``6_1_fill_round1.odb`` 9abf5c129373....
+
+Hold buffers (``holdcount-eco16``): 457 on the ECO database, 2 of them
+serving SI pins (448 functional, 7 SRAM inputs), 33.3 um2, 0.25% of a cell
+area of 13,068.6 um2 (release 1.0's ECO database: 13,557.7 um2 in
+``runs/signoff.csv``).
+
+Wires against the frozen route (``check-eco-wires``): FAIL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/def_wires.py compare`` of the ECO's final DEF against the frozen
+final DEF: 89,138 signal nets kept exactly and 53 with the router's patches;
+rewired: 8,399 pins changed, 2,139 new nets, 434 cell moved, 98 cell
+resized, 4,388 M1 or M2 wire over a changed cell, 16 of the clock rule, 599
+routed again by the pass, and 221 by the router's own choice, where the
+check allows none (eco-14: 0). The same comparison on DEFs written from the
+first route's database at iteration 64, before the pass, already gives 224
+such nets (and on the database after the pass 224), so the first route
+rewired them, not the pass or the repair round. eco-14's first route ended
+at iteration 10 with none; this one ran on to iteration 64 with its
+violations rising from iteration 17 on. Which iterations rewired them was
+not read. The next step is a first route that ends before the router
+widens its boxes (``ECO_FIRST_END_ITER``, around 16, where 10 violations
+were left) followed by the pass; it was not run here (about 2 h 20 min
+for the whole ECO). ``ndr-spacing`` passes (9 kept nets with the rule,
+16,347 rewired or new nets).
