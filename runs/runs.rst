@@ -1180,3 +1180,43 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 12,908
      -
      - eco_margins.rst
+   * - eco-16
+     - ``make eco-kit`` (``ECO_ROUND=kept``, 12 threads) on finish-restitch-3 with the derived margins, alone: first session 1 h 20 min 52 s, 40.5 GB (15,441 nets routed, 253 violations at iteration 64, 10 at best); the make target ended after the session; one pass of ``eco/ripup_pass.tcl`` by the recipe's settings, with the tree's rule nets routed again (1,133 nets, 0 violations in 9 iterations, 25 min 34 s, 37.3 GB; a first pass that kept the rule nets stalled at 62 and was stopped); the stamp written by hand; then ``make eco-kit``: repair round and final report, 39 min 25 s, 40.7 GB. After: setup +32.0 ps SS, hold +8.1 ps FF, round path +33.6 ps, worst slew 244.7 ps; 6_final.odb md5 bc1119ce1262
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - holdcount-eco16
+     - ``make hold-count POWER_ODB=...`` on eco-16's 6_final.odb: 457 hold buffers, 2 serving SI pins (limit 1,000), 33.3 um2 of 13,068.6 um2 cell area: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - wires-eco16
+     - ``check-eco-wires`` on eco-16: FAIL, 221 nets rewired by the router's own choice (224 already on the first route's database at iteration 64, before the pass); 89,138 kept exactly, 53 with patches; ndr-spacing PASS; ``check-banned`` 0 banned PASS, ``check-eco-changes`` 0.16% touched PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - se10
+     - ``signoff run signoff/ide_tx_eco.toml --record -j 12`` on eco-16, started beside ``make eco-own-checks``, whose kit-update took the extraction rules away as the run began: SIGNOFF FAIL, every check that extracts stopped on the missing rules file; the 4 figures it wrote to runs/signoff.csv were taken back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst

@@ -8,7 +8,7 @@ The routed block from the final database of finish-restitch-3 (the scan chains s
 
 ![ide_tx after the kit-update ECO](runs/ide_tx_eco_wires.png)
 
-The kit-update ECO of release 1.1 (eco-14) against the frozen route, drawn by `make eco-picture` from both final DEFs: wire of the 97,239 signal nets that kept their frozen wires in grey (555,408 um, and 892 um on the 54 of them with the router's patches), wire of the 15,066 rewired nets in red (144,016 um, 21% of the signal wire), and the SRAM macros framed in blue.
+The kit-update ECO of the frozen block stitched by the tree (eco-16, below) against its frozen route, drawn by `make eco-picture` from both final DEFs: wire of the 89,192 signal nets that kept their frozen wires in grey (524,349 um, and 673 um on the 54 of them with the router's patches), wire of the 16,293 rewired nets in red (163,905 um), and the SRAM macros framed in blue. Release 1.1's ECO (eco-14) kept 97,239 nets (runs/route_eco.rst).
 
 Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1, rel-2 and rel-3) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
@@ -31,7 +31,11 @@ Release 1.1's frozen block carries 7,392 hold buffers, 6,857 of them in front of
 | SLVT, IR drop VDD / VSS | 13.8%, 1.94 / 2.36% | rel-1 | 14.6%, 1.94 / 2.38% | vt-r3, se7 |
 | scan chains | 8 shift through | rel-1 | 8 shift through (1,111 flops each on chains 0 to 5, 1,107, 477) | scan-r3 |
 
-`signoff run signoff/ide_tx.toml --release` on it (se7) passed every check but the record, whose cell area it moved by more than 2% (12,908 against the recorded 13,409); se8 (`--record`) then gave SIGNOFF PASS and wrote the frozen block's rows of runs/signoff.csv again. The ECO's rows there still hold release 1.0's figures. Not yet done for release 1.2: `signoff run --release` of the frozen block against the new record, the kit-update ECO on the new frozen block (its hold margin and slew target derived as for hold), its sign-off with `--record` and `--release`, `make handoff` from it, the ECO picture, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then the release is 1.1, and the table below gives its figures.
+`signoff run signoff/ide_tx.toml --release` on it (se7) passed every check but the record, whose cell area it moved by more than 2% (12,908 against the recorded 13,409); se8 (`--record`) then gave SIGNOFF PASS and wrote the frozen block's rows of runs/signoff.csv again, and se9 (`--release`, against that record) gave SIGNOFF PASS with the release bars, 30 checks.
+
+The kit-update ECO ran again on it (eco-16, runs/eco_margins.rst), with its repair margins derived as the hold margins were: the flow's extraction and sign-off's give the same hold slack at every endpoint and the same slew on every net of the frozen block (ext-r3), so a scan hop over kept wires is repaired to 1 ps of hold (release 1.1's round lost at most 0.4 ps at its margin) and every other endpoint to release 1.1's 10 ps; the route raised an estimated net's slew by up to 81.4 ps on the frozen block (slew-r3), so the repair aims 26% below the 320 ps limit. On the round itself the rewired nets' slew rose by 66.5 ps at most and the scan hops near their margin lost 0.25 ps. The first route left 253 violations at iteration 64 in the densest S-box rows (10 at its best), and one further pass of the nets in or near them, with the tree's rule nets routed again, took them to 0; `ECO_RIPUP_PASSES` is now 1. The ECO database has 457 hold buffers (2 serving SI pins), 13,068.6 um2 of cells, setup +32.0 ps at SS, hold +8.1 ps at FF and a worst slew of 244.7 ps by the round's own extraction (release 1.1's ECO: +28.0 ps, +9.8 ps, 319.5 ps at sign-off, se5). The ECO's wire check fails: 221 nets whose cells and pins did not change were rewired by the router's own choice in the first route, which ran to iteration 64 (eco-14's ended at iteration 10 with none); a first route that ends near iteration 16 and then the pass is the next run.
+
+Not yet done for release 1.2: the ECO database's `signoff run` (se10 stopped on its first minute: the own checks beside it ran the kit update, which takes the extraction rules away before writing them again; `make signoff` now keeps the kit for them, `KIT_READY=1`), its run with `--release`, the clock check and `make handoff` from it, the ECO round without the router's own rewiring, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then the release is 1.1, and the table below gives its figures.
 
 ## Targets
 
@@ -102,7 +106,7 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make eco` | the repair stage on the routed block (port buffers, slew, hold) into a database of its own, routed whole again |
 | `make picture`, `make eco-picture` | the pictures above, from the final DEF, and from the ECO's and the frozen final DEF (scripts/eco_picture.py) |
 | `make kit-update` | the banned cells, layer RC and extraction rules of the late kit update, derived from the installed kit under build/eco/kit |
-| `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; it routes over kept wires and then runs a repair round (`ECO_ROUND=all` routes every signal net again, as release 1.0 did); its sessions take `ECO_CORES` threads (12); `ECO_RIPUP_PASSES=n` adds passes that route again, each in a session of its own, the nets in or near a violation that the route left (eco/ripup_pass.tcl) |
+| `make eco-kit`, `make eco-kit-trial` | the kit-update ECO on the frozen final database, redone when its inputs change, and its edits and repair alone on an unrouted copy; it routes over kept wires and then runs a repair round (`ECO_ROUND=all` routes every signal net again, as release 1.0 did); its sessions take `ECO_CORES` threads (12); `ECO_RIPUP_PASSES` (1) further passes route again, each in a session of its own, the nets in or near a violation that the route left and the tree's nets with a non-default rule (eco/ripup_pass.tcl); the repair aims 26% below the slew limit (`ECO_SLEW_MARGIN`) and repairs hold to 1 ps on scan hops (`ECO_HOLD_MARGIN_SI`) and 10 ps elsewhere (`ECO_HOLD_MARGIN`) |
 | `make eco-repair-round`, `make eco-finish` | the repair round alone on the first round's database, and the flow's final report and GDS of the ECO database |
 | `make check-eco-wires`, `make check-eco-wires-faults` | the ECO's signal nets against the frozen final DEF (kept, kept with the router's patches, or rewired and why: new net, pins changed, cell moved or resized, clock rule, wire over a changed cell, routed again by a further pass, router's own choice; a net with two or more pins and no wire fails) and new wires against the clock rule's spacing, for the round over kept wires; both checks on planted faults |
 | `make kept-wire-study`, `make router-check ODB=...` | the round over kept wires on the platform's example design, built under build/study, with the read-back after an in-session extraction, a round cut short and mended by one further pass, and a second round on the first round's database; the detailed router's own check of a database as it reads it (eco/worker_dump.tcl and eco/worker_run.tcl read the violations of one worker of a route, runs/route_eco.rst) |
