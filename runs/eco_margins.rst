@@ -289,3 +289,86 @@ widens its boxes (``ECO_FIRST_END_ITER``, around 16, where 10 violations
 were left) followed by the pass; it was not run here (about 2 h 20 min
 for the whole ECO). ``ndr-spacing`` passes (9 kept nets with the rule,
 16,347 rewired or new nets).
+
+Signed off (se11), against release 1.1's ECO
+--------------------------------------------
+
+``signoff run signoff/ide_tx_eco.toml --record`` on eco-16 (se11, 61 min
+32 s, beside the own checks, the clock check and the hand-off): SIGNOFF
+PASS, 30 checks, and runs/signoff.csv's ECO rows rewritten. It ran a
+second time: se10, started beside ``make eco-own-checks``, found no
+extraction rules, since that target's ``kit-update`` takes them away before
+writing them again; ``make signoff`` now runs those checks with
+``KIT_READY=1``. The run with the release bars (``--release``) has not run
+on eco-16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1's ECO (eco-14)
+     - run
+     - eco-16
+     - run
+   * - setup at SS / TT / FF
+     - +28.0 / +117.9 / +144.2 ps
+     - se5
+     - +26.8 / +110.8 / +137.8 ps (dl_ready to ``u_egress.ghash_count[3]``)
+     - se11
+   * - hold at SS / TT / FF
+     - +34.7 / +18.6 / +9.8 ps
+     - se5
+     - +30.2 / +15.5 / +8.1 ps
+     - se11
+   * - worst slew of a signal net (limit 320 ps)
+     - 319.5 ps
+     - se5
+     - 244.7 ps (own extraction, equal to sign-off's)
+     - eco-16
+   * - hold buffers, serving SI pins
+     - not counted (eco-14's database is not kept)
+     -
+     - 457, 2
+     - holdcount-eco16
+   * - cell area
+     - 13,557.7 um2 (release 1.0's record)
+     - runs/signoff.csv
+     - 13,068.6 um2
+     - se11
+   * - standard-cell power, workload / idle
+     - 53.82 / 6.43 mW (11.95%)
+     - own-eco14
+     - 53.49 / 6.43 mW (12.02%); leakage 0.204 / 0.301 mW
+     - own-eco16
+   * - total power (sign-off, TT workload)
+     - 93.45 mW
+     - se5
+     - 93.12 mW
+     - se11
+   * - clk insertion SS / FF, skew SS / FF
+     - 302.1 / 198.2 ps, 73.1 / 49.1 ps
+     - clock-eco14
+     - 302.9 / 195.8 ps, 72.5 / 45.9 ps (60 ps target missed at SS)
+     - clock-eco16
+   * - SLVT share, IR drop
+     - 8.0%, 1.96 / 2.39%
+     - own-eco14, se5
+     - 8.5%, 2.41%
+     - own-eco16, se11
+   * - cells touched beyond the replacements
+     - 0.04% (44)
+     - own-eco14
+     - 0.16%
+     - wires-eco16
+   * - nets rewired by the router's own choice (allowed 0)
+     - 0
+     - eco-14
+     - 221: check-eco-wires FAIL
+     - wires-eco16
+
+Setup at SS is 1.2 ps below release 1.1's ECO, on an input port path whose
+budget counts from the tree's reference register; the round's own view
+read +32.0 ps, with the flow's SDC. Still open: the ECO round without the
+router's own rewiring (its first route ended before the router widens its
+boxes), its sign-off with ``--release``, and ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout.

@@ -1220,3 +1220,43 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - eco_margins.rst
+   * - own-eco16
+     - ``make -k check-vt scan-shift floorplan-check power ODB=...`` on eco-16 (the rest of ``eco-own-checks``, which stopped at check-eco-wires), beside se11: SLVT 8.5%; 8 chains shift through, 8,250 scan flops traced (9 passed); floorplan 0 failures; standard-cell power 53.491 mW workload, 6.429 mW idle (12.02%, limit 15%), leakage 0.204 / 0.301 mW, 73.44 mW in all; hold buffers 0.040 mW (0.07%): all passed, 39 min 48 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - clock-eco16
+     - ``make clock-check`` on eco-16 with se11's parasitics, beside se11: clk insertion 302.9 ps SS, 195.8 ps FF; skew 72.5 ps SS (60 ps target missed, limit 80), 45.9 ps FF; 16 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - se11
+     - ``signoff run signoff/ide_tx_eco.toml --record -j 12`` on eco-16, beside own-eco16, clock-eco16 and handoff-eco16: SIGNOFF PASS, 30 passed (record written, not compared), 61 min 32 s; setup +26.8 ps SS (dl_ready to u_egress.ghash_count[3]), +110.8 TT, +137.8 FF; hold +30.2 SS, +15.5 TT, +8.1 ps FF; shift setup +607.1 ps; IR 2.41%; 93.12 mW; cell area 13,069 um2; wire 688,930 um; runs/signoff.csv's ide_tx_eco rows rewritten
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
+   * - handoff-eco16
+     - ``make handoff`` from eco-16 with se11's parasitics, beside se11: exit 0, 9 min 15 s (each corner's views in a session of their own)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
