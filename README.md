@@ -12,9 +12,9 @@ The kit-update ECO of the frozen block stitched by the tree (eco-16, below) agai
 
 Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1, rel-2 and rel-3) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
-Version: 1.1, as built by the files of commit 17df7a5. From commit 6c13f50 on, main's flow builds another frozen block, with its scan chains stitched by the clock tree (next section), which is not yet released. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
+Version: 1.1, as built by the files of commit 17df7a5. From commit 6c13f50 on, main's flow builds another frozen block, with its scan chains stitched by the clock tree, and from commit 5a05685 on its ECO with derived repair margins and a ripup pass (next section); neither is yet released. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
-Open items: the release runs of both versions ran in two parts on one build folder (release 1.1's: rebuild-2's `make finish` from an empty build folder, then rel-3), never as one command from an empty folder, which would take about 6 h. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) ran again on the block with the current scripts (eco-15): the same violations per iteration as eco-5 and the same DEF and netlist by md5 (the .odb file differs; what differs inside was not read), and SIGNOFF PASS with the release bars (se6, 31 checks). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; check-2 found the same 52 in one box on the routed and the final database alike, 41 of them at nine gaps between two via pads of one net that a wire of the net covers in the database, so the check misses some of a net's own wire as it reads the database back; why only those was not found. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv still holds release 1.0's recorded ECO figures (se1 on eco-5); se5's lie within their tolerances, and the file is rewritten only by a whole run with `--record`.
+Open items: the release runs of both versions ran in two parts on one build folder (release 1.1's: rebuild-2's `make finish` from an empty build folder, then rel-3), never as one command from an empty folder, which would take about 6 h. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) ran again on the block with the current scripts (eco-15): the same violations per iteration as eco-5 and the same DEF and netlist by md5 (the .odb file differs; what differs inside was not read), and SIGNOFF PASS with the release bars (se6, 31 checks). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; check-2 found the same 52 in one box on the routed and the final database alike, 41 of them at nine gaps between two via pads of one net that a wire of the net covers in the database, so the check misses some of a net's own wire as it reads the database back; why only those was not found. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv now holds the recorded figures of the blocks towards release 1.2 (the frozen block by se8, its ECO by se11), not those of release 1.1, whose figures the table below and runs/release.rst give.
 
 ## Work towards release 1.2: scan chains by the clock tree
 
@@ -33,9 +33,9 @@ Release 1.1's frozen block carries 7,392 hold buffers, 6,857 of them in front of
 
 `signoff run signoff/ide_tx.toml --release` on it (se7) passed every check but the record, whose cell area it moved by more than 2% (12,908 against the recorded 13,409); se8 (`--record`) then gave SIGNOFF PASS and wrote the frozen block's rows of runs/signoff.csv again, and se9 (`--release`, against that record) gave SIGNOFF PASS with the release bars, 30 checks.
 
-The kit-update ECO ran again on it (eco-16, runs/eco_margins.rst), with its repair margins derived as the hold margins were: the flow's extraction and sign-off's give the same hold slack at every endpoint and the same slew on every net of the frozen block (ext-r3), so a scan hop over kept wires is repaired to 1 ps of hold (release 1.1's round lost at most 0.4 ps at its margin) and every other endpoint to release 1.1's 10 ps; the route raised an estimated net's slew by up to 81.4 ps on the frozen block (slew-r3), so the repair aims 26% below the 320 ps limit. On the round itself the rewired nets' slew rose by 66.5 ps at most and the scan hops near their margin lost 0.25 ps. The first route left 253 violations at iteration 64 in the densest S-box rows (10 at its best), and one further pass of the nets in or near them, with the tree's rule nets routed again, took them to 0; `ECO_RIPUP_PASSES` is now 1. The ECO database has 457 hold buffers (2 serving SI pins), 13,068.6 um2 of cells, setup +32.0 ps at SS, hold +8.1 ps at FF and a worst slew of 244.7 ps by the round's own extraction (release 1.1's ECO: +28.0 ps, +9.8 ps, 319.5 ps at sign-off, se5). The ECO's wire check fails: 221 nets whose cells and pins did not change were rewired by the router's own choice in the first route, which ran to iteration 64 (eco-14's ended at iteration 10 with none); a first route that ends near iteration 16 and then the pass is the next run.
+The kit-update ECO ran again on it (eco-16, runs/eco_margins.rst), with its repair margins derived as the hold margins were: the flow's extraction and sign-off's give the same hold slack at every endpoint and the same slew on every net of the frozen block (ext-r3), so a scan hop over kept wires is repaired to 1 ps of hold (release 1.1's round lost at most 0.4 ps at its margin) and every other endpoint to release 1.1's 10 ps; the route raised an estimated net's slew by up to 81.4 ps on the frozen block (slew-r3), so the repair aims 26% below the 320 ps limit. On the round itself the rewired nets' slew rose by 66.5 ps at most and the scan hops near their margin lost 0.25 ps. The first route left 253 violations at iteration 64 in the densest S-box rows (10 at its best), and one further pass of the nets in or near them, with the tree's rule nets routed again, took them to 0; `ECO_RIPUP_PASSES` is now 1. The ECO database has 457 hold buffers (2 serving SI pins) and 13,068.6 um2 of cells, and `signoff run signoff/ide_tx_eco.toml --record` gave SIGNOFF PASS (se11, 30 checks; runs/signoff.csv's ECO rows rewritten): setup +26.8 ps at SS, hold +8.1 ps at FF, 93.12 mW, IR 2.41%; its worst slew is 244.7 ps by the round's own extraction, which equals sign-off's (release 1.1's ECO: +28.0 ps, +9.8 ps, 93.45 mW, 319.5 ps, se5). Standard-cell power 53.49 mW on the workload and 6.43 mW idle (12.02%), SLVT 8.5%, all eight chains shift through, clk insertion 302.9 ps and skew 72.5 ps at SS (60 ps target missed, limit 80), and `make handoff` from it passed (own-eco16, clock-eco16, handoff-eco16; runs/eco_margins.rst has the table against release 1.1's ECO). The ECO's wire check fails: 221 nets whose cells and pins did not change were rewired by the router's own choice in the first route, which ran to iteration 64 (eco-14's ended at iteration 10 with none); a first route that ends near iteration 16, before the router widens its boxes, and then the pass is the next run. An earlier sign-off run of it (se10) stopped in its first minute, because the own checks beside it ran the kit update, which takes the extraction rules away before writing them again; `make signoff` now keeps the kit for them (`KIT_READY=1`).
 
-Not yet done for release 1.2: the ECO database's `signoff run` (se10 stopped on its first minute: the own checks beside it ran the kit update, which takes the extraction rules away before writing them again; `make signoff` now keeps the kit for them, `KIT_READY=1`), its run with `--release`, the clock check and `make handoff` from it, the ECO round without the router's own rewiring, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then the release is 1.1, and the table below gives its figures.
+Not yet done for release 1.2: the ECO round without the router's own rewiring, the ECO database's sign-off with `--release`, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then the release is 1.1, and the table below gives its figures.
 
 ## Targets
 
