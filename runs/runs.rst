@@ -1260,3 +1260,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - eco_margins.rst
+   * - ci-clone-4
+     - ``.ci/run`` on a clean clone of ccea924 with an empty HOME, after se11: "ci: 5 passed, 0 failed", 25 min 6 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_margins.rst
