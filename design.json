@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
       "+test=idle",

@@ -96,6 +96,7 @@ Where the timing of the block decides an outcome, the script is built so that th
 - Refusals for TLPs in flight are only expected while dl_ready is held low, so that the TLPs concerned cannot leave. A load under sustained traffic is repeated while it is refused with result 2.
 - Commands with more than one applicable refusal are not used, because the interface gives no precedence between them.
 - Around rst_n in a command's crossing, STATUS may hold result 0 or 5, and the completed count must grow by exactly one command. After ring_rst_n in a switch's crossing STATUS is clear, so a query shows whether the core took the switch, and a second switch must then give result 3 or 0 to match it.
+- A load cut by ring_rst_n may leave its slot invalid or loaded with the new key. A query shows which, a switch to the slot must then give 4 or 0 to match, and the TLP under the new key is offered only after a switch that gave 0.
 - TLPs accepted before rst_n may leave whole and correct, leave cut without dl_eop, or not leave at all. Every TLP accepted after rst_n is checked exactly.
 
 Runs
@@ -133,7 +134,7 @@ Runs
      - every register, frames for other nodes, responses and reserved frames, bad commands, every refusal code, a load followed at once by a switch, key and IV writes while busy, staging kept after commands, the completed-command count run through its wrap at 256 with a refused switch, a query, a load and a bad command around the wrap
      - R3, R4, S1
    * - ``+test=resets +seed=2``
-     - rst_n alone in mid-traffic with a beat offered in its first cycle and a new TLP in the first cycle after it, rst_n with a TLP half received and the rest offered after it, TLPs on a substream without a key after rst_n beside one that flows, rst_n while idle and just after a completed load, register accesses during a long rst_n, ring_rst_n alone in mid-traffic, frames in the first cycle of ring_rst_n and after it
+     - rst_n alone in mid-traffic with a beat offered in its first cycle and a new TLP in the first cycle after it, rst_n with a TLP half received and the rest offered after it, TLPs on a substream without a key after rst_n beside one that flows, rst_n while idle and just after a completed load, register accesses during a long rst_n, ring_rst_n alone in mid-traffic, frames in the first cycle of ring_rst_n and after it, then ring_rst_n at 109 points across a reload of a valid, inactive slot, at two phases of clk
      - R5, R6, R15, S4
    * - ``+test=crossing +verilator+rand+reset+2 +verilator+seed+5``
      - from a random start state: rst_n in each of the first 48 cycles of a load's crossing and every second cycle from 96 to 174, rst_n in each of 48 cycles of a switch's crossing, ring_rst_n in each of 48 clk cycles of a switch's crossing, both resets together across a load, ring_rst_n just after a completed switch, ring_rst_n during a load, TLPs with fresh counts after the sweeps, then loads, switches, queries and a bad command with clk at 3.25 ns
@@ -150,6 +151,8 @@ The sign-off command takes at most twelve runs, so a new case joins the run near
 The refusal with result 2 is how ``counts`` reads the in-flight and parked counts of every substream and slot. A count that does not return to zero refuses the load or the switch, or holds the parked TLPs of its substream until the drain times out.
 
 In the sweep at the end of ``refresh`` the lookup of step 10 (offset 13) falls in the cycle in which the core takes the switch, and that step keeps the old slot. Steps 1 to 9 look up earlier and steps 11 to 20 later, the first of them two cycles after the switch is taken, because no lookup starts in the cycle in which a command executes. This was read once from a probe of the RTL outside the bench, as the run record Clock-gate checks in the bench gives under Switch sweep checks. At the ports only the single change of slot is checked.
+
+The last two cases of ``resets`` cut a reload with ring_rst_n at its minimum length. Substream 18 has slot 1 active and slot 0 valid with an old key, and slot 0 is loaded with a new key, IV_FIXED and count. ring_rst_n is asserted a set time after the ring_clk edge that takes the last byte of the CMD write, every 0.5 ns from 0.1 to 19.6 ns, every 2.5 ns from 20.35 to 37.85 ns, every 1.25 ns from 40.6 to 59.35 ns around the end of the load, and every 10 ns from 64.1 to 154.1 ns, 74 cuts in all. In the second case clk is moved by half a period, so that the ring_clk edges fall 0.3 ns after a clk edge instead of 0.2 ns before one, and 35 cuts follow, every 0.75 ns from 0.35 to 19.85 ns with 8.1 and 15.85 ns added, and every 9.5 ns from 22.6 to 70.1 ns. Both grids place cuts just before and just after the ring_clk edges 8 and 16 ns after the write. Twelve ring_clk cycles after the release a query must show slot 0 either invalid or valid, and a switch to it must be refused with 4 or accepted to match. After an accepted switch the next TLP of the substream must leave with K = 0, under the new key at its initial count, and all its beats are compared with the model's. The substream then returns to slot 1 and slot 0 is loaded again with the old key. Each case ends with the number of cuts, the number of each outcome and one letter per cut. The load completes about 50 ns after the edge, so the later cuts find the new key.
 
 The last case of ``crossing`` runs clk at 3.25 ns. At 1.0 GHz the core takes a command three to four clk cycles after the request toggles, which always falls in the first ring_clk cycle after the write. At 3.25 ns it falls 9.75 to 13 ns after the toggle, in the second ring_clk cycle, so the staged command must hold for longer than one ring_clk cycle. The period is chosen so that no clk edge meets a ring_clk edge.
 
@@ -258,3 +261,4 @@ Not covered
 - The CMD register is write-only, and its read value is not checked.
 - Scan shift is not exercised. scan_en and scan_mode stay low.
 - Only the run ``crossing`` starts from random state in RTL simulation.
+- ring_rst_n is never asserted at the very ring_clk edge that takes a CMD write, because whether the node takes the write is then a race in simulation.

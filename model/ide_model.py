@@ -205,6 +205,9 @@ OP_IMPLY = 0x13
 OP_ORDER = 0x14
 OP_TLP_SLOT = 0x15
 OP_SLOT_CHANGE = 0x16
+OP_CUT_OUTCOME = 0x17
+OP_CUT_SUMMARY = 0x18
+OP_IF = 0x19
 OP_CORE_RESET = 0x20
 OP_CORE_RESET_WAIT = 0x21
 OP_RING_RESET = 0x22
@@ -656,6 +659,25 @@ class Case:
                 self.lines[record[0]] = self.tlp_line(record, self.candidates(sub, record[4]))
         if second is not None:
             self.tlp(stream, *second)
+
+    def tlp_under(self, stream, header, payload, slot, count, key, iv_fixed):
+        # a tlp whose slot and count the script knows, outside the switch windows
+        beats = list(header) + list(payload)
+        sub = self.substreams[3 * stream + tlp_class(header[0])]
+        record = (len(self.lines), self.sequence, stream, beats, sub.ordinal)
+        sub.ordinal += 1
+        sub.records.append(record)
+        self.emit(*self.tlp_line(record, [(slot, count, SwitchEvent(slot, count, 0, 0, key, iv_fixed))]))
+        self.sequence += 1
+
+    def only_if(self, var, mask, value):
+        self.emit([(OP_IF << 24) | var, mask, value], "next op only if var%d & %x == %x" % (var, mask, value))
+
+    def cut_outcome(self, var, slot):
+        self.emit([(OP_CUT_OUTCOME << 24) | (slot << 8) | var], "count the cut, slot %d valid in var%d" % (slot, var))
+
+    def cut_summary(self):
+        self.emit([OP_CUT_SUMMARY << 24], "print the cut outcomes")
 
     def imply(self, var_a, mask_a, value_a, var_b, mask_b, value_b):
         self.emit([(OP_IMPLY << 24) | (var_a << 4) | var_b, mask_a, value_a, mask_b, value_b],
@@ -1230,6 +1252,75 @@ def ring_reset_cases(case):
 
 
 
+def move_clk_half_period(case):
+    # set at a clk edge, the longer period lasts for exactly two half periods
+    case.wait(1)
+    case.clock(1500)
+    case.wait(1)
+    case.clock(0)
+
+
+def load_cut_cases(case, offsets):
+    rng = case.random
+    stream = 6
+    number = 3 * stream
+    iv_fixed = 0x5EC0DE00
+    # the keys differ in their first word only, so that a reload writes few staging registers
+    key_active = random_key(rng)
+    key_old = bytes(4) + key_active[4:]
+    key_new = bytes([0xFF] * 4) + key_active[4:]
+    count_old = 0x2000
+    count_new = 0x3000
+
+    # slot 1 active, slot 0 valid with the old key
+    case.core_reset(40)
+    sub = case.substreams[number]
+    case.setup(number, key_active, iv_fixed, 0x1000)
+    case.tlp(stream, *memory_write(rng, 3, True))
+    case.drain()
+    count_active = sub.slots[1].count
+    case.load(number, 0, key_old, iv_fixed, count_old)
+
+    for offset in offsets:
+        case.write_staging(key_new, iv_fixed, count_new)
+        case.command_with_reset(0, LOAD, number, 0, offset)
+        case.ring_side_cleared()
+        case.wait(96)
+
+        # slot 0 either invalid or loaded with the new key
+        sub.slots[0].valid = True
+        value = case.query_value(number)
+        case.command(QUERY, number)
+        case.read(REG_RESULT_DATA, value, 0xFFFFFFFB, "result data, slot 0 valid bit free", store=1)
+        case.write(REG_CMD, case.command_word(SWITCH, number, 0), "switch to slot 0, 0 or 4")
+        case.completed += 1
+        case.overrun = 0
+        case.poll([DONE, REFUSED_INVALID], store=2)
+        case.imply(1, 0x4, 0x4, 2, 0xF0, DONE << 4)
+        case.imply(1, 0x4, 0x0, 2, 0xF0, REFUSED_INVALID << 4)
+        case.emit([(OP_SET_COUNT << 24) | (2 * number), count_new >> 32, count_new & 0xFFFFFFFF],
+                  "count of substream %d slot 0 is %x" % (number, count_new))
+        case.only_if(2, 0xF0, DONE << 4)
+        case.tlp_under(stream, *memory_write(rng, 4, True), 0, count_new, key_new, iv_fixed)
+        case.drain()
+        case.cut_outcome(1, 0)
+
+        # back to slot 1, which is active already if the switch was refused
+        case.write(REG_CMD, case.command_word(SWITCH, number, 1), "switch to slot 1, 0 or 1")
+        case.completed += 1
+        case.overrun = 0
+        case.poll([DONE, REFUSED_ACTIVE], store=2)
+        case.imply(1, 0x4, 0x4, 2, 0xF0, DONE << 4)
+        case.imply(1, 0x4, 0x0, 2, 0xF0, REFUSED_ACTIVE << 4)
+        case.tlp_under(stream, *memory_write(rng, 2, True), 1, count_active, key_active, iv_fixed)
+        count_active += 1
+        case.drain()
+        sub.active = 1
+        sub.pending = None
+        case.load(number, 0, key_old, iv_fixed, count_old)
+    case.cut_summary()
+
+
 def run_resets():
     case = Case("resets", 18)
     rng = case.random
@@ -1317,6 +1408,19 @@ def run_resets():
     case.tlp(2, *completion(rng, 11))
     case.drain()
     ring_reset_cases(case)
+
+    # cuts in ps after the ring_clk edge that takes the last byte of the write. ring_clk edges fall 0.2 ns
+    # before a clk edge, and 0.3 ns after one while clk is moved by half a period
+    fine = [100 + 500 * step for step in range(40)]
+    load_end = [40600 + 1250 * step for step in range(16)]
+    coarse = [20350 + 2500 * step for step in range(8)] + load_end + [64100 + 10000 * step for step in range(10)]
+    case.case("ring_rst_n at its minimum length across a reload of a valid inactive slot")
+    load_cut_cases(case, fine + coarse)
+    case.case("the same with clk moved by half a period")
+    move_clk_half_period(case)
+    fine = sorted([350 + 750 * step for step in range(27)] + [8100, 15850])
+    load_cut_cases(case, fine + [22600 + 9500 * step for step in range(6)])
+    move_clk_half_period(case)
     case.end()
     return case
 

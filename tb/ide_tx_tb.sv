@@ -31,6 +31,9 @@ module ide_tx_tb;
   localparam logic [7:0] OP_ORDER = 8'h14;
   localparam logic [7:0] OP_TLP_SLOT = 8'h15;
   localparam logic [7:0] OP_SLOT_CHANGE = 8'h16;
+  localparam logic [7:0] OP_CUT_OUTCOME = 8'h17;
+  localparam logic [7:0] OP_CUT_SUMMARY = 8'h18;
+  localparam logic [7:0] OP_IF = 8'h19;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_CORE_RESET_WAIT = 8'h21;
   localparam logic [7:0] OP_RING_RESET = 8'h22;
@@ -191,6 +194,8 @@ module ide_tx_tb;
       OP_ORDER: return 3;
       OP_TLP_SLOT: return 2;
       OP_SLOT_CHANGE: return 1 + int'(script[index][15:0]);
+      OP_CUT_OUTCOME: return 1;
+      OP_IF: return 3;
       OP_RING_RESET: return 2;
       OP_RING_RESET_FRAME: return 6;
       OP_CMD_RESET: return 4;
@@ -787,12 +792,58 @@ module ide_tx_tb;
       fail($sformatf("command %08x ends with result %0d after %0d attempts", script[pc + 1], status[7:4], attempts));
   endtask
 
+  // loads cut by ring_rst_n
+
+  int cut_offset_ps = 0;
+  int cut_errors = 0;
+  int cuts = 0;
+  int cuts_invalid = 0;
+  int cuts_new_key = 0;
+  int cuts_failed = 0;
+  string cut_pattern = "";
+
+  task automatic cut_outcome(logic [23:0] argument);
+    bit valid = vars[argument[1:0]][2 + int'(argument[8])];
+    cuts++;
+    if (error_count > cut_errors) begin
+      cuts_failed++;
+      cut_pattern = {cut_pattern, "x"};
+      $display("load cut %0.3f ns after its last byte fails, query shows slot %0s", real'(cut_offset_ps) / 1000.0,
+               valid ? "valid" : "invalid");
+    end else if (valid) begin
+      cuts_new_key++;
+      cut_pattern = {cut_pattern, "n"};
+    end else begin
+      cuts_invalid++;
+      cut_pattern = {cut_pattern, "i"};
+    end
+  endtask
+
+  task automatic cut_summary();
+    $display("load cuts: %s (i slot invalid, n new key, x failed)", cut_pattern);
+    $display("load cuts by ring_rst_n: %0d, slot invalid %0d, new key %0d, failed %0d", cuts, cuts_invalid, cuts_new_key,
+             cuts_failed);
+    if (cuts == 0)
+      fail("no load was cut");
+    cut_pattern = "";
+    cuts = 0;
+    cuts_invalid = 0;
+    cuts_new_key = 0;
+    cuts_failed = 0;
+  endtask
+
+  // kind 0 asserts ring_rst_n offset ps after the edge that takes the last byte, kind 2 after the
+  // falling edge before it
   task automatic run_command_reset(int pc);
     int kind = int'(script[pc][1:0]);
     int offset = int'(script[pc + 2]);
     int core_length = int'(script[pc + 3][31:16]);
     int ring_length = int'(script[pc + 3][15:0]);
     logic [31:0] value;
+    if (kind == 0) begin
+      cut_offset_ps = offset;
+      cut_errors = error_count;
+    end
     command_sent = 1'b0;
     signal_command = 1'b1;
     fork
@@ -802,7 +853,9 @@ module ide_tx_tb;
       end
       begin
         wait (command_sent);
-        if (kind == 2) begin
+        if (kind == 0 || kind == 2) begin
+          if (kind == 0)
+            @(posedge ring_clk);
           #(real'(offset) / 1000.0);
           ring_rst_n = 1'b0;
           count_offset = 0;
@@ -896,6 +949,7 @@ module ide_tx_tb;
     forever begin
       logic [31:0] word = script[pc];
       logic [23:0] argument = word[23:0];
+      int skip = 0;
       case (word[31:24])
         OP_END: return;
         OP_CASE: begin
@@ -1012,6 +1066,12 @@ module ide_tx_tb;
             fail($sformatf("slots over the sweep are %s, expected the old slot up to one step and the new slot after it",
                            pattern));
         end
+        OP_IF: begin
+          if ((vars[argument[1:0]] & script[pc + 1]) != script[pc + 2])
+            skip = op_length(pc + 3);
+        end
+        OP_CUT_OUTCOME: cut_outcome(argument);
+        OP_CUT_SUMMARY: cut_summary();
         OP_CORE_RESET: begin
           core_reset(int'(argument[15:0]), int'(argument[17:16]), argument[18]);
           if (argument[19])
@@ -1027,7 +1087,7 @@ module ide_tx_tb;
           return;
         end
       endcase
-      pc += op_length(pc);
+      pc += op_length(pc) + skip;
     end
   endtask
 
