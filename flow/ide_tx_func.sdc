@@ -46,7 +46,8 @@ set_input_delay {*}$outside -max 450 $tl_inputs
 set_input_delay {*}$outside -min 0 $tl_inputs
 
 # rst_n is asserted synchronously to clk from a register of the reset
-# controller, at most 300 ps after the edge at the pin, because tl_ready falls
+# controller, at most 300 ps after the mean clock arrival at the block's
+# registers, as every port budget here is counted, because tl_ready falls
 # combinationally with it and must still meet the 450 ps tl_ready budget.
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]

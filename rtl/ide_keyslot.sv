@@ -73,6 +73,7 @@ module ide_keyslot import ide_pkg::*; (
   logic        bad;
   logic        held;
   logic        query_clear;
+  logic        load_fits;
   logic        load_accept;
   logic        switch_accept;
   logic        port_free;
@@ -178,7 +179,8 @@ module ide_keyslot import ide_pkg::*; (
   // commands, executed one at a time while no lookup starts
   assign lookup_ready = command_state == CMD_IDLE || command_state == CMD_START || command_state == CMD_EXPAND;
   assign query_clear = command_state == CMD_EXECUTE && !cmd_abort && !bad && op == OP_QUERY;
-  assign load_accept = command_state == CMD_EXECUTE && !cmd_abort && !bad && op == OP_LOAD && slot != active[substream] && !held && !(pending[substream] && target[substream] == slot);
+  assign load_fits = command_state == CMD_EXECUTE && !bad && op == OP_LOAD && slot != active[substream] && !held && !(pending[substream] && target[substream] == slot);
+  assign load_accept = load_fits && !cmd_abort;
   assign switch_accept = command_state == CMD_EXECUTE && !cmd_abort && !bad && op == OP_SWITCH && slot != active[substream] && slot_valid[index] && !held && !pending[substream];
   assign keyexp_start = command_state == CMD_START && !cmd_abort && !keyexp_busy;
   assign keyexp_index = index;
@@ -189,7 +191,9 @@ module ide_keyslot import ide_pkg::*; (
       cmd_done <= 1'b0;
     end else begin
       cmd_done <= 1'b0;
-      if (cmd_abort) begin
+      // a command that arrives while a reset is dropping commands is still taken, so that a load
+      // among them invalidates its slot in CMD_EXECUTE, and then dropped with no result
+      if (cmd_abort && command_state != CMD_IDLE) begin
         command_state <= CMD_IDLE;
       end else begin
         unique case (command_state)
@@ -278,7 +282,8 @@ module ide_keyslot import ide_pkg::*; (
         pending[substream] <= 1'b1;
         target[substream] <= slot;
       end
-      if (load_accept) begin
+      // a load that would be accepted invalidates its slot even when a reset drops it
+      if (load_fits) begin
         slot_valid[index] <= 1'b0;
       end
       if (command_state == CMD_EXPAND && keyexp_done && !cmd_abort) begin

@@ -38,20 +38,22 @@ module ring_cdc (
   assign core_in_reset = !core_reset_copy_n;
   assign cmd_abort = !ring_reset_copy_n;
 
-  // both ends of both toggles clear on either reset
+  // both ends of the acknowledge toggle clear on either reset
   logic ring_clear_n;
   logic core_clear_n;
 
   assign ring_clear_n = ring_rst_n && core_reset_copy_n;
   assign core_clear_n = rst_n && ring_reset_copy_n;
 
-  // request toggle, ring_clk to clk, three stages
+  // request toggle, ring_clk to clk, three stages. Both ends clear on rst_n alone, so a command
+  // that the node has taken always reaches the core, where a ring reset drops it (cmd_abort), and
+  // a ring reset never clears one end alone.
   logic request_toggle;
   logic request_synced;
   logic request_seen;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_clear_n) begin
+    if (!core_reset_copy_n) begin
       request_toggle <= 1'b0;
     end else if (ring_request) begin
       request_toggle <= !request_toggle;
@@ -60,20 +62,20 @@ module ring_cdc (
 
   sync_bit #(.STAGES(3)) u_request_sync (
     .clk   (clk),
-    .rst_n (core_clear_n),
+    .rst_n (rst_n),
     .d     (request_toggle),
     .q     (request_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!core_clear_n) begin
+    if (!rst_n) begin
       request_seen <= 1'b0;
     end else begin
       request_seen <= request_synced;
     end
   end
 
-  assign cmd_valid = core_clear_n && request_synced != request_seen;
+  assign cmd_valid = rst_n && request_synced != request_seen;
 
   // acknowledge toggle, clk to ring_clk, three stages, result held from the toggle on
   logic        acknowledge_toggle;

@@ -27,7 +27,8 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # rst_n is asserted synchronously to clk by the reset controller, at most
-# 300 ps after the edge, so that tl_ready can fall with it within its budget
+# 300 ps after the mean clock arrival at the block's registers, so that
+# tl_ready can fall with it within its budget
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
@@ -71,8 +72,8 @@ reason = "the ring reset is carried into the clk domain through a two-flop synch
 scheme = "synchroniser"
 from = ["u_ring_cdc.request_toggle*"]
 stages = 3
-gated_by = ["u_ring_cdc.u_ring_reset_copy.chain*", "u_core_reset.chain*"]
-reason = "request toggle from ring_clk to clk, cleared by either reset"
+gated_by = ["u_core_reset.chain*"]
+reason = "request toggle from ring_clk to clk, cleared by rst_n alone"
 
 [[crossing]]
 scheme = "synchroniser"

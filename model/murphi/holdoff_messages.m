@@ -567,8 +567,9 @@ begin
   forget_idle_keys();
 end;
 
--- the request crossing is one step because either reset clears both toggle ends, so a
--- request cut by a reset leaves the same state as one never sent
+-- the request crossing is one step. A command that the ring has taken always reaches the
+-- core, and one cut by ring_rst_n ends as this step followed by the reset (a load's slot
+-- invalid) or, for a switch or query, as a command never sent. rst_n clears both ends.
 procedure execute(command: command_t);
 var
   s: sub_t;
