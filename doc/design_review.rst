@@ -38,7 +38,7 @@ First review
    * - R5
      - A reset of one domain clears one end of the request and acknowledge toggles, and the core repeats the last load, rewinding the count.
      - serious
-     - Each reset is copied into the other domain and clears both ends of both toggles. A command in progress is dropped with result 5.
+     - Each reset is copied into the other domain. rst_n clears both ends of both toggles and ring_rst_n both ends of the acknowledge toggle, so no reset leaves one end of a toggle cleared alone. A command that the node has taken always reaches the core, which drops it while its copy of ring_rst_n is asserted. A command in progress is dropped with result 5 under rst_n, and with no result under ring_rst_n, which clears STATUS.
      - ``resets``, ``crossing``
    * - R6
      - Control flops behind closed clock gates miss the reset, so stale FIFO pointers and ring blocks survive it.
@@ -111,7 +111,7 @@ Second review
    * - S1
      - A slot stays valid while it is reloaded. A load dropped by ring_rst_n after some round keys, or a switch written before the load ends, sends TLPs under a mixture of keys or with a rewound count.
      - serious
-     - A slot becomes invalid when its load is accepted, before any bank write, and valid only after H is stored. IV_FIXED and the count are written only by an accepted load.
+     - A load that is not refused makes its slot invalid when it executes in the key slots, before any bank write, even when a reset drops it. The slot becomes valid only after H is stored. IV_FIXED and the count are written only by an accepted load.
      - ``crossing`` (dropped load), ``regerr``
    * - S2
      - Under sustained posted writes a hold-off queue never empties, so every later switch of that substream is refused.
@@ -121,7 +121,7 @@ Second review
    * - S3
      - A ring reset clears the request toggle, and the clk side sees the change before its copy of the reset, so it executes the old command again.
      - serious
-     - Each reset copy passes a plain two-flop synchronizer. Request and acknowledge toggles pass three stages, and command and completion detection are blocked while the copy is asserted.
+     - Each reset copy passes a plain two-flop synchronizer and the toggles pass three stages. The request toggle is cleared at both ends by rst_n alone and never by a ring reset, and command detection is blocked while rst_n is asserted. Completion detection is blocked while either reset or its copy is asserted.
      - ``crossing``
    * - S4
      - The outcome of a TLP whose substream has no valid key is not defined.
@@ -136,7 +136,7 @@ Second review
    * - S6
      - An asynchronous rst_n forces tl_ready low at any time in the cycle, so the transaction layer sees a beat both accepted and refused.
      - serious
-     - rst_n must be asserted synchronously to clk while the transaction layer runs, at most 300 ps after the edge. The constraints give it that input delay, so the path to tl_ready is timed against the 450 ps tl_ready budget, and its pin stands beside tl_ready. With the 450 ps tl_ input budget on rst_n the path could not close (-93.6 ps after repair, run place-ru4-3). With 300 ps it has +103.7 ps after placement (place-ru4-4) and +108.0 ps at global route (groute-ru4-2).
+     - rst_n must be asserted synchronously to clk while the transaction layer runs, at most 300 ps after the mean clock arrival at the block's registers. The constraints give it that input delay, so the path to tl_ready is timed against the 450 ps tl_ready budget, and its pin stands beside tl_ready. With the 450 ps tl_ input budget on rst_n the path could not close (-93.6 ps after repair, run place-ru4-3). With 300 ps it has +103.7 ps after placement (place-ru4-4) and +108.0 ps at global route (groute-ru4-2).
      - functional constraints, timing at sign-off
 
 Murphi models

@@ -137,7 +137,7 @@ Latency
    * - 31
      - first ciphertext beat on dl_data
 
-The limit is 36 cycles. A payload beat takes 27 cycles from tl_data to dl_data and a header beat 11. An empty ring takes four injections in a row and then none until the first slot returns, so J0 enters after the first data blocks. dl_valid can fall between the header beats of the first TLP after idle and before its MAC, while the cipher builds up its lead on the egress. A steady stream loses no cycle after the first TLP. first_ciphertext_cycles is measured on the first TLP after an idle period, with the clock gates closed.
+The limit is 36 cycles. A payload beat takes 27 cycles from tl_data to dl_data and a header beat 11. An empty ring takes four injections in a row and then none until the first slot returns, so J0 enters after the first data blocks. dl_valid can fall between the header beats of the first TLP after idle and before its MAC, while the cipher builds up its lead on the egress. A steady stream loses no cycle after the first TLP, except about 10 cycles for each load, whose round-key writes and H take ring slots. first_ciphertext_cycles is measured on the first TLP after an idle period, with the clock gates closed.
 
 Buffers
 -------
@@ -192,9 +192,11 @@ Resets
 
 Each reset is released through a reset synchronizer in its own domain and copied into the other domain through a plain two-flop synchronizer. Control flops clear synchronously, because no ASAP7 scan flop has an asynchronous reset. Datapath registers (cipher state, round keys, FIFO data, GHASH operands) have no reset, which keeps the reset gating off the round path.
 
-The crossing carries commands with a request toggle (ring_clk to clk) and an acknowledge toggle (clk to ring_clk), with the command and result data held stable. Either reset clears both ends of both toggles. The toggles pass three synchronizer stages against two for the reset copies, and command and completion detection are blocked while either reset or its copy is asserted, so a cleared toggle never reads as a new command.
+The crossing carries commands with a request toggle (ring_clk to clk) and an acknowledge toggle (clk to ring_clk), with the command and result data held stable. The toggles pass three synchronizer stages against two for the reset copies. Both ends of the request toggle are cleared by rst_n alone, the ring end by the copy of rst_n in the ring_clk domain, and command detection is blocked while rst_n is asserted. A ring reset clears neither end, so a command that the node has taken (busy set) always reaches the core, and a ring reset can never make the two ends differ. Both ends of the acknowledge toggle clear on either reset, and completion detection is blocked while either reset or its copy is asserted. A cleared toggle therefore never reads as a new command or result.
 
-The minimum length of rst_n is 40 clk cycles. Its copy in the ring_clk domain needs up to three ring_clk cycles (24 clk cycles) to assert, and the ring side must see it before rst_n is released so that a command in flight is dropped there too. The reset synchronizer (2 cycles), the clock-gate latch (1 cycle) and the deepest synchronous clear (1 cycle) fit in that. The minimum length of ring_rst_n is 4 ring_clk cycles, which covers its own synchronizer (2 cycles) and the copy in the clk domain (up to 3 clk cycles).
+The core drops a command that arrives while its copy of ring_rst_n is asserted, and one that is running when that copy asserts, with no result. A load that the refusal rules of the interface chapter would accept (its slot not active, not held by TLPs in flight or parked, and not the target of a pending switch) invalidates its slot even when it is dropped, so a load that the node has taken leaves its slot invalid when either reset drops it, however early the reset comes. A switch or query that is dropped changes nothing.
+
+The minimum length of rst_n is 40 clk cycles. Its copy in the ring_clk domain needs up to three ring_clk cycles (24 clk cycles) to assert, and the ring side must see it before rst_n is released, so that a command in flight is dropped there too and the ring end of the request toggle is clear before the clk end is released. The reset synchronizer (2 cycles), the clock-gate latch (1 cycle) and the deepest synchronous clear (1 cycle) fit in that. The minimum length of ring_rst_n is 4 ring_clk cycles, which covers its own synchronizer (2 cycles) and the copy in the clk domain (up to 3 clk cycles).
 
 Timing margins
 --------------

@@ -81,7 +81,7 @@ The port budgets are 450 ps outside the block on tl_*, 400 ps on dl_* and 4 ns o
 Resets
 ------
 
-rst_n and ring_rst_n are active low. rst_n must be asserted and released synchronously to clk while the transaction layer is running, driven from a register of the reset controller and arriving at most 300 ps after the clk edge, because tl_ready falls combinationally with it and must meet the transaction layer's 450 ps budget. Its pin stands on the west edge beside tl_ready. ring_rst_n may be asserted asynchronously. The minimum lengths are 40 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. The effect of each reset is given in the interface chapter.
+rst_n and ring_rst_n are active low. rst_n must be asserted and released synchronously to clk while the transaction layer is running, driven from a register of the reset controller and arriving at most 300 ps after the mean clock arrival at the block's registers, because tl_ready falls combinationally with it and must meet the transaction layer's 450 ps budget. Its pin stands on the west edge beside tl_ready. ring_rst_n may be asserted asynchronously. The minimum lengths are 40 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. The effect of each reset is given in the interface chapter.
 
 Register ring
 -------------
@@ -118,4 +118,4 @@ Hand-off views
    * - the kit-update ECO and its derivation
      - eco/kit_update.py, eco/kit_eco.tcl, eco/extract_spef.tcl (the extraction in a session of its own), eco/ripup_pass.tcl (a further route of the nets in or near a violation left, in a session of its own), eco/def_wires.py (the updated wire RC of the round over kept wires), eco/eco_route.tcl (the ECO's route)
 
-The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 302 ps of the block's own tree at SS (198 ps at FF) on the ECO database that the views come from (299 and 195 ps on the frozen block), ring_clk at 125 MHz, rst_n from a register of the reset controller within 300 ps of the clk edge, and ring_rst_n from the ring's reset source.
+The SoC must provide the bump map of the power section, clk at 1.0 GHz with an insertion delay at the block's pin that balances the 302 ps of the block's own tree at SS (198 ps at FF) on the ECO database that the views come from (299 and 195 ps on the frozen block), ring_clk at 125 MHz, rst_n from a register of the reset controller at most 300 ps after the mean clock arrival at the block's registers, and ring_rst_n from the ring's reset source.

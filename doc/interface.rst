@@ -204,7 +204,7 @@ A key switch takes effect at a TLP boundary of its substream: the first TLP of t
 
 Nothing passes a posted TLP, and the order within a substream is kept. A TLP that must follow parked TLPs joins their queue. A TLP that must park but follows no parked TLP takes an empty queue. The hold-off decision waits while a TLP would have to follow entries of both queues, while it must park and neither queue is empty, and while its queue cannot take a TLP of maximum size. A parked TLP takes two rows of 64 bits for its descriptor and one row per two DWs, out of 256 rows per queue, and a queue takes a new TLP only while more than 68 rows are free. While the decision waits, up to eight further beats are accepted into the input buffer before tl_ready falls. The head of a queue is released once its last beat is in the queue and its substream has no TLP in flight under the other slot. A TLP that need not park is never parked, so it is issued ahead of every parked TLP of another substream that it may pass. TLPs leave on dl_* in the order in which they are issued. Otherwise the output order of TLPs of different substreams that may pass each other is free.
 
-A TLP takes its slot and its invocation count at the lookup, two cycles after its first beat is accepted, and keeps both while it is parked. In flight means from the hold-off decision (for a TLP that passes) or from the release (for a parked TLP) until one cycle after its last MAC beat is accepted on dl_*.
+A TLP takes its slot and its invocation count at the lookup and keeps both while it is parked. The lookup is two cycles after its first beat is accepted when nothing is ahead of it. Behind an earlier TLP that waits for its hold-off decision or its issue, or behind a command in the key slots, it waits for them. In flight means from the hold-off decision (for a TLP that passes) or from the release (for a parked TLP) until one cycle after its last MAC beat is accepted on dl_*.
 
 Register ring
 -------------
@@ -246,11 +246,11 @@ Registers
    * - 0x02
      - STATUS
      - RO
-     - [0] busy, [7:4] result of the last command, [15:8] completed commands (mod 256), [16] overrun, [17] core in reset
+     - [0] busy, [7:4] result of the last completed command, [15:8] completed commands (mod 256), [16] overrun, [17] core in reset
    * - 0x03
      - RESULT_DATA
      - RO
-     - data of the last command (query)
+     - the last command's data: a query's result, 0 after any other command
    * - 0x08 to 0x0F
      - KEY0 to KEY7
      - WO, read as 0
@@ -283,7 +283,7 @@ Commands
    * - 1
      - load slot k of substream s
      - k is the active slot (1), k has TLPs in flight or parked (2), k is the target of a pending switch (3)
-     - k becomes invalid at once. The key, IV_FIXED and count are taken from the staging registers, the round keys and H are computed and stored, IV_FIXED and the count are written in cycles in which no TLP uses that slot's counter bank, and k becomes valid. The result follows then, about 100 clk cycles after the command reaches the core.
+     - k becomes invalid at once. The key, IV_FIXED and count are taken from the staging registers, the round keys and H are computed and stored, IV_FIXED and the count are written in cycles in which no TLP uses that slot's counter bank, and k becomes valid. The result follows then, 42 clk cycles after the command reaches the core, or up to about 50 while traffic delays its bank writes.
    * - 2
      - switch substream s to slot k
      - k is the active slot (1), k has TLPs in flight or parked (2), s has a pending switch (3), k is not valid (4)
@@ -317,7 +317,7 @@ Where several refusals apply, the first in this order is reported: 6, then 1, th
 
 After rst_n, and after the active slot of a substream runs out of counts, software loads the other slot and switches to it, because a load of the active slot is refused.
 
-A switch is accepted while its substream has parked TLPs, because every parked TLP carries its own slot. A load that is dropped by a reset leaves its slot invalid, so a later switch to it is refused.
+A switch is accepted while its substream has parked TLPs, because every parked TLP carries its own slot. A load that a reset drops, however soon after its write to CMD has set busy, leaves its slot invalid unless it would have been refused, so a later switch to it is refused. A switch or query that is dropped before the core executes it changes nothing.
 
 Where requests meet
 -------------------
@@ -350,7 +350,7 @@ Where requests meet
    * - ring frame whose first byte arrives in the first cycles after ring_rst_n ends
      - forwarded whole or dropped whole. The node takes a frame only after it has seen ring_in_frame low with its reset released
    * - register write during rst_n alone
-     - staging writes take effect. A command completes with result 5
+     - staging writes take effect. A command, a bad one included, completes with result 5
    * - TLP beat offered in the first cycle of rst_n
      - not accepted, since tl_ready falls with rst_n
    * - beats offered after rst_n ends, before the next tl_sop
@@ -372,6 +372,6 @@ Each reset returns its own domain to idle. No port accepts a transfer while the 
      - Every slot becomes invalid with slot 0 active, pending switches, queues, FIFOs, in-flight and discard counts clear. tl_ready is low from the start and dl_valid from the second cycle (a beat offered in the first cycle can still be accepted). A TLP being sent is cut without dl_eop, and the data link layer must discard it. A partly received TLP is lost. Keys, IV_FIXED and counts in storage are not cleared but cannot be used until the slot is loaded again. A command in progress is dropped with result 5.
    * - ring_rst_n
      - 4 ring_clk cycles
-     - STATUS, RESULT_DATA and the register ring clear, ring_out_frame is low and arriving frames are dropped. The staging registers are not cleared and must be written before the next load. A load in progress is dropped and leaves its slot invalid. A switch the core has already accepted stays.
+     - STATUS, RESULT_DATA and the register ring clear, and arriving frames are dropped. ring_out_frame is low from the assertion and ring_out_data 0 from the next ring_clk edge. The staging registers keep their values. A command in progress ends with no result. It is dropped as given under Commands, except that a switch the core has already accepted stays.
 
-rst_n must be asserted and released synchronously to clk while the transaction layer is running, from a register of the reset controller and at most 300 ps after the clk edge at the pin, because tl_ready falls combinationally with it and must still meet the transaction layer's 450 ps budget. ring_rst_n may be asserted asynchronously. The minimum lengths cover the reset synchronizers, the copy of each reset in the other domain, the clock-gate latches and the deepest synchronous clear. Either reset may be asserted in any cycle of a command's crossing between the clocks, and neither repeats nor invents a command.
+rst_n must be asserted and released synchronously to clk while the transaction layer is running, from a register of the reset controller and at most 300 ps after the mean clock arrival at the block's registers, because tl_ready falls combinationally with it and must still meet the transaction layer's 450 ps budget. ring_rst_n may be asserted asynchronously. The minimum lengths cover the reset synchronizers, the copy of each reset in the other domain, the clock-gate latches and the deepest synchronous clear. Either reset may be asserted in any cycle of a command's crossing between the clocks, and neither repeats nor invents a command.

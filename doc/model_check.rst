@@ -74,7 +74,7 @@ The following had to be decided to write the models. Each one is a requirement o
 * A load writes IV_FIXED and the counter in the cycle in which it sets valid, after H is stored.
 * rst_n sets the active slot of every substream to 0. Because the active slot cannot be loaded, software brings a substream up by loading slot 1 and switching to it. The same holds after the active slot is exhausted.
 * An exhausted slot keeps its key. TLPs that were issued or parked under it before the discard are still sent under it.
-* The request crossing is one step in the message model, and either reset erases a request or result in flight. This stands for the toggle clearing of ring_cdc, which the testbench checks.
+* The request crossing is one step in the message model, which executes a command at the core as soon as the ring side sends it. This is a sound abstraction of the RTL, in which a command that the ring node has taken always reaches the core. A load cut there by ring_rst_n ends exactly as the model's command followed by its ring_rst_n rule, with its slot invalid unless the load would be refused. A switch or query cut by ring_rst_n changes nothing and ends as a command never sent. rst_n erases a request in flight, and either reset erases a result in flight. The testbench checks the crossing itself.
 * Software writes a new key before every load, so a load starts a new IV space.
 
 Counterexamples
