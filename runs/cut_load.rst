@@ -1,0 +1,103 @@
+A load cut by ring_rst_n in its first ring_clk cycles
+=====================================================
+
+A reload of a valid, inactive slot whose CMD write was followed within
+about 10 ns by ring_rst_n left the slot valid with its old key. A query
+after the reset showed it valid, a switch to it was accepted, and the next
+TLP of the substream left under the retired key. The interface chapter
+(Resets, Commands) has a load that a reset drops leave its slot invalid.
+
+Cause
+-----
+
+The node sets busy and its registered request at the ring_clk edge that
+takes the CMD frame's last byte (E0). The request toggle of ring_cdc moved
+only at the next ring_clk edge, and both ends of the toggle were cleared by
+either reset. ring_rst_n reaches the node through its reset synchronizer,
+which asserts at once, so a ring reset before E0 + 8 ns cleared the
+request and the toggle before the toggle moved, and the command never left
+the ring side. Once the toggle had moved, the clk copy of ring_rst_n
+(cmd_abort, two stages) could still clear the three-stage request
+synchronizer before the request was seen. In the key slots the load's
+invalidation (load_accept) required cmd_abort low, so a copy that asserted
+in the CMD_EXECUTE cycle also left the slot as it was.
+
+Repair
+------
+
+* ring_cdc: both ends of the request toggle clear on rst_n alone, the ring
+  end by the ring_clk copy of rst_n. A ring reset clears neither end, so a
+  command that the node has taken always reaches the core, and it never
+  leaves the two ends unequal, so a cleared toggle cannot read as a new
+  command. The acknowledge toggle still clears at both ends on either
+  reset.
+* ide_keyslot: a command that arrives while cmd_abort is asserted is still
+  taken into CMD_EXECUTE and then dropped with no result. A load that would
+  be accepted (``load_fits``: slot not active, not held, not the target of
+  a pending switch) clears its slot's valid bit in CMD_EXECUTE whether or
+  not cmd_abort is asserted. Only ``load_accept``, which starts the load,
+  still needs it low.
+
+With a ring reset at E0 + x, x under 8 ns, the toggle moves at E0 + 8 ns
+and the core takes the command three to four clk cycles later, at least
+two cycles after cmd_abort has risen, which lasts at least the 4 ring_clk
+cycles of the reset. The Murphi message model executes a command in one
+step at the core; a load cut in the RTL now ends as that step followed by
+the model's ring_rst_n rule, and a cut switch or query as a command never
+sent, so the model's abstraction covers the repaired crossing
+(``model-cut-1``: both models, no error found; 3,236,218 and 114,880
+states).
+
+The test
+--------
+
+The last two cases of the ``resets`` run reload slot 0 of substream 18
+(slot 1 active, slot 0 valid with key A) with key B and cut the reload
+with ring_rst_n at its minimum length, a set time after E0 (74 cuts: every
+0.5 ns over the first 20 ns, then coarser to 154 ns), and again with clk
+moved by half a period (35 cuts). Cuts fall just before and just after the
+ring_clk edges at E0 + 8 and E0 + 16 ns. After each cut a query must show
+slot 0 invalid or valid, a switch must give 4 or 0 to match, and after 0
+the next TLP must leave under key B at its initial count, every beat
+compared with the reference model's (doc/verification.rst, Runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - resets run
+     - cuts (slot invalid / new key / failed)
+     - all twelve runs
+   * - bench-cut-0
+     - before the repair (1562cae)
+     - FAIL
+     - 35 / 18 / 21 and 17 / 3 / 15
+     - 11 passed, 1 failed (5.03 s)
+   * - bench-cut-1
+     - repaired (29f7469)
+     - pass, 1.34 s
+     - 56 / 18 / 0 and 32 / 3 / 0
+     - 12 passed (5.90 s)
+
+Every failing cut of bench-cut-0 lies from 0.1 to 10.1 ns after E0 (and
+0.35 to 10.1 ns at the second phase) and looks the same: the query shows
+slot 0 valid, the switch gives 0, and the TLP leaves with K = 0 under key A
+at its count::
+
+   ERROR cycle 17778 (17778500) case 10: tlp 53 on substream 18 (stream 6 class 0) beat 5 is 4647974c, expected 24362460 (slot 0 count 3000)
+   load cuts: xxxxxxxxxxxxxxxxxxxxxiiiiiiiiiiiiiiiiiiiiiiiiiiiiiiiiiiinnnnnnnnnnnnnnnnnn (i slot invalid, n new key, x failed)
+   load cuts by ring_rst_n: 74, slot invalid 35, new key 18, failed 21
+
+bench-cut-0 ran the new bench, model and cases against the tree of
+1562cae in a scratch copy. With the repair the last cut that finds the
+slot invalid is 49.35 ns after E0 and the first that finds key B 50.6 ns.
+ring_rst_n is never asserted at E0 itself, where whether the node takes
+the write is a race in simulation (doc/verification.rst, Not covered).
+
+``func-cut-1``, ``signoff run signoff/ide_tx.toml --only
+lock,design,bench,coverage,mutants -j 4`` at fea8e6e: SIGNOFF PARTIAL, 5
+passed. Coverage 98.98% of lines and 97.32% of branches, mutants 28 of 30
+and 15 of 20 (survivors 1 and 27, and 96, 99, 103, 105 and 106 in control,
+all in ide_tx, ide_keyslot's bank write, ide_framer and ide_ghash; none in
+the repaired lines), 43 min for the mutants beside the flow.
