@@ -101,3 +101,30 @@ passed. Coverage 98.98% of lines and 97.32% of branches, mutants 28 of 30
 and 15 of 20 (survivors 1 and 27, and 96, 99, 103, 105 and 106 in control,
 all in ide_tx, ide_keyslot's bank write, ide_framer and ide_ghash; none in
 the repaired lines), 43 min for the mutants beside the flow.
+
+The new layout
+--------------
+
+The repair is laid out anew from the repaired RTL with release 1.2's flow;
+no ECO of a routed database was made for it. The outline that the
+floorplan derives from the repaired netlist is the frozen one (die
+243.810 x 162.540 um, core 239.490 x 158.220 um, 53.7%).
+
+``finish-cut-1``, ``make finish`` from an empty build at fea8e6e: 100,733
+cells after placement (repair +1.6 ps); after the tree the chains were
+stitched again in tree order (1,111 flops on chains 0 to 5, 1,107 and 477),
+637, 3 and 206 hold buffers were added, and the tree's setup repair ended
+at +15.4 ps, short of its 40 ps target on u_gate_ring's ENA pin, on the
+tl_ready port and on u_ring_cdc.u_core_reset_copy.chain[0]/D. At global
+route: 871,166 um of wire, no overflow, setup +13.6 ps (u_gate_ring's ENA)
+and +13.8 ps (rst_n to tl_ready, whose path shares the rst_n trunk with the
+removal path of u_core_reset.chain[0], where hold repair added a buffer at
+the port), hold +7.35 ps. Detailed route went to 0 violations and wrote
+the final database, but the machine was replaced before the final report
+ended, and nothing of the run was kept.
+
+``finish-cut-2`` ran the same stages on a new machine and gave the same
+figures to global route; its detailed route took 44.6, 48.9 and 29.3 min
+for its first three iterations and was still running at the stop. The
+sign-off runs of the new frozen block and of its kit-update ECO are still
+to come.

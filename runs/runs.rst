@@ -1270,3 +1270,63 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - eco_margins.rst
+   * - bench-cut-0
+     - ``make bench`` with the new resets run (cases 10 and 11, 109 cuts of a reload by ring_rst_n) against the RTL of 1562cae, in a scratch copy: 11 passed, 1 failed (resets: 21 of 74 and 15 of 35 cuts leave slot 0 valid with its old key, all from 0.1 to 10.1 ns after the edge that takes the CMD write), 5.03 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
+   * - bench-cut-1
+     - ``make bench`` at 29f7469 (the repair): 12 passed, 5.90 s; resets 1.34 s, cuts 56 invalid / 18 new key / 0 failed and 32 / 3 / 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
+   * - model-cut-1
+     - ``make model`` at 29f7469: both Murphi models, no error found (3,236,218 and 114,880 states); ``make check-model`` and ``make xcheck`` (11 passed) pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
+   * - func-cut-1
+     - ``signoff run signoff/ide_tx.toml --only lock,design,bench,coverage,mutants -j 4`` at fea8e6e, beside finish-cut-1: SIGNOFF PARTIAL, 5 passed; coverage 98.98% of lines, 97.32% of branches; mutants 28 of 30, 15 of 20 in control (survivors 1, 27; 96, 99, 103, 105, 106, none in the repaired lines); mutants 43 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
+   * - finish-cut-1
+     - ``make finish FLOW_CORES=8`` from an empty build at fea8e6e (the repaired RTL, release 1.2's flow): stopped once in the detailed route's pin access and started again from the same stamps; place repair +1.6 ps, 100,733 cells; tree repair +15.4 ps (40 ps target missed on u_gate_ring's ENA, tl_ready and u_ring_cdc.u_core_reset_copy.chain[0]/D); global route 871,166 um, setup +13.6 ps, hold +7.35 ps, no overflow; detailed route to 0 violations, 6_final.odb written; the session ended in the final report and the machine was replaced, so nothing of this run was kept and no sign-off ran on it
+     - +13.6 (global route)
+     -
+     - +7.35 (global route)
+     - 0
+     - 0
+     -
+     - 100,733 (placement)
+     - cut_load.rst
+   * - finish-cut-2
+     - ``make finish`` (FLOW_CORES=8) from an empty build on a new machine at 86e391f (the RTL and flow of finish-cut-1), alone: synthesis to placement 25 min, the tree and global route equal to finish-cut-1's in every figure read (tree repair +15.36 ps, 637 + 3 + 206 hold buffers, global route +13.56 ps setup, +7.35 ps hold); detailed route iterations 0 to 2 took 44.6, 48.9 and 29.3 min (6,534 then 5,596 violations) and it was still running at the stop, so no final database and no sign-off
+     - +13.6 (global route)
+     -
+     - +7.35 (global route)
+     - 0
+     -
+     -
+     -
+     - cut_load.rst

@@ -10,11 +10,19 @@ The routed block from the final database of finish-restitch-3 (the scan chains s
 
 The kit-update ECO of the frozen block stitched by the tree (eco-16, below) against its frozen route, drawn by `make eco-picture` from both final DEFs: wire of the 89,192 signal nets that kept their frozen wires in grey (524,349 um, and 673 um on the 54 of them with the router's patches), wire of the 16,293 rewired nets in red (163,905 um), and the SRAM macros framed in blue. Release 1.1's ECO (eco-14) kept 97,239 nets (runs/route_eco.rst).
 
-Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1, rel-2 and rel-3) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. The RTL is frozen (commit 13a6383, later commits changed only comments) and so is the outline: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
+Both databases are signed off, and this is release 1.1. The frozen block is release 1.0's: the release run built it with `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (rel-1, every database equal to that of the third pass, finish-ru4-3, by md5), and rebuild-2 made it again equal on another machine. Release 1.1 changes only the late kit update's ECO: it now keeps the frozen wires of every signal net whose cells and pins did not change and routes the rest around them (eco-14: 97,185 of 112,313 signal nets kept exactly, none rewired by the router's own choice), where release 1.0 routed every signal net again (eco-5). The whole sign-off run with the release bars (`signoff run --release`) ended in SIGNOFF PASS on the frozen block (30 checks passed, rel-1, rel-2 and rel-3) and on the new ECO database (31 checks passed, se5), and every own check passed on both. The release command, `make signoff SIGNOFF_FLAGS=--release JOBS=12`, then ran again from a clean clone on rebuild-2's build folder (rel-3): it found the flow up to date, signed off the frozen block again, made the ECO over kept wires anew, equal to eco-14 by md5, and signed it off (SIGNOFF PASS, every figure equal to se5's), with every own check passed, in 3 h 30 min. Release 1.1's RTL is that of commit 13a6383 (later commits changed only comments until 29f7469, whose repair the next section describes), and the outline is frozen: die 243.810 x 162.540 um, core 239.490 x 158.220 um. The pending list is empty. The clk skew at SS misses its 60 ps build target (72.6 ps frozen, 73.1 ps ECO, within the 80 ps limit). Each figure below names its run, recorded in runs/.
 
 Version: 1.1, as built by the files of commit 17df7a5. From commit 6c13f50 on, main's flow builds another frozen block, with its scan chains stitched by the clock tree, and from commit 5a05685 on its ECO with derived repair margins and a ripup pass (next section); neither is yet released. The release run rel-3 ran at commit 170d838; eco-14, whose databases rel-3 made again byte for byte, ran with the scripts of commit 01fc629 (`make eco-kit ECO_ROUND=kept`, now the default), and se5 with the ECO's own checks at 170d838. The frozen block's figures come from rel-1 (release 1.0: commit 3cd1bbd), the ECO database's from se5, own-eco14, clock-eco14 and reserve-eco14. They are recorded in runs/release.rst, runs/route_eco.rst and runs/eco_kit_update.rst.
 
 Open items: the release runs of both versions ran in two parts on one build folder (release 1.1's: rebuild-2's `make finish` from an empty build folder, then rel-3), never as one command from an empty folder, which would take about 6 h. The clk skew at SS misses its 60 ps build target (within the 80 ps limit). Release 1.0's whole-block route (`ECO_ROUND=all`) ran again on the block with the current scripts (eco-15): the same violations per iteration as eco-5 and the same DEF and netlist by md5 (the .odb file differs; what differs inside was not read), and SIGNOFF PASS with the release bars (se6, 31 checks). The detailed router's own check of the frozen database (check-1) read 9 to 52 violations on kept M2 and M3 wires in each of four 30 um boxes, where the sign-off routing and DRC checks pass; check-2 found the same 52 in one box on the routed and the final database alike, 41 of them at nine gaps between two via pads of one net that a wire of the net covers in the database, so the check misses some of a net's own wire as it reads the database back; why only those was not found. Keeping the wires does not make this block's ECO route faster (runs/route_eco.rst). runs/signoff.csv now holds the recorded figures of the blocks towards release 1.2 (the frozen block by se8, its ECO by se11), not those of release 1.1, whose figures the table below and runs/release.rst give.
+
+## Repair of a load cut by a ring reset: not yet signed off
+
+Release 1.1's RTL, and the frozen block built from it for release 1.2, leave a reloaded slot valid with its old key when ring_rst_n drops the load within about 10 ns of the ring_clk edge at which the node takes the CMD write: a query then shows the slot valid, a switch to it is accepted, and the substream's TLPs leave under the retired key. The interface chapter (Resets, Commands) has such a slot invalid. Main's RTL carries the repair from commit 29f7469: both ends of ring_cdc's request toggle clear on rst_n alone, and a load that fits its slot clears the slot's valid bit even while the ring reset's copy is asserted (doc/ide_tx.rst; runs/cut_load.rst has the cause). The testbench's resets run cuts a reload at 109 points; it fails on the RTL before the repair (bench-cut-0: 21 of 74 and 15 of 35 cuts leave the old key) and passes with it (bench-cut-1: 12 of 12 runs). With the repair, `signoff run --only lock,design,bench,coverage,mutants` passes (func-cut-1: coverage 98.98% of lines and 97.32% of branches, mutants 28 of 30 and 15 of 20 in control), and both Murphi models find no error (model-cut-1).
+
+The repair needs no ECO of a routed database: the flow lays the block out anew from the repaired RTL, with release 1.2's flow, outline, macro and pin places. The outline derived from it is the frozen one. Two runs of `make finish` from an empty build gave the same figures up to global route: 100,733 cells after placement, +15.4 ps after the tree, and at global route +13.6 ps of setup, +7.35 ps of hold and no overflow (finish-cut-1, finish-cut-2). finish-cut-1 reached its final database, but the machine was replaced before its sign-off, and finish-cut-2's detailed route was still running when this section was written (runs/runs.rst).
+
+Still to do for this repair: the whole sign-off run of the new frozen block (`--record`, then `--release`) with its own checks, the kit-update ECO on it with its sign-off and own checks (the wire check among them), the hand-off views, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then no database built from main's RTL is signed off, and the tables below give the figures of release 1.1 and of the 1.2 work, both on the RTL before the repair.
 
 ## Work towards release 1.2: scan chains by the clock tree
 
