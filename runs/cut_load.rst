@@ -124,7 +124,32 @@ the final database, but the machine was replaced before the final report
 ended, and nothing of the run was kept.
 
 ``finish-cut-2`` ran the same stages on a new machine and gave the same
-figures to global route; its detailed route took 44.6, 48.9 and 29.3 min
-for its first three iterations and was still running at the stop. The
-sign-off runs of the new frozen block and of its kit-update ECO are still
-to come.
+figures to global route. Its detailed route took 2 h 21 min (35.9 GB) and
+reached 0 violations at iteration 28; the whole ``make finish`` took
+3 h 44 min. The final database has 103,812 standard cells and
+12,957.0 um2 of cell area (finish-restitch-3, on the RTL before the repair:
+103,175 and 12,908.4 um2) and 692,206 um of detailed wire. Own checks on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - result
+   * - SLVT share (at most 35%)
+     - vt-cut2
+     - 13.4%, PASS
+   * - outline, macros, pins, scan flops
+     - fp-cut2
+     - 0 failures
+   * - hold buffers serving SI pins (at most 1,000)
+     - holdcount-cut2
+     - 11 of 1,007 (finish-restitch-3: 2 of 446), PASS
+   * - scan shift
+     - scan-cut2
+     - all 8 chains shift through, 9 passed
+
+The hold buffers after the tree are those of finish-cut-1 (637, 3 and 206);
+why they are more than twice finish-restitch-3's 376 was not read. The
+sign-off runs of the new frozen block and of its kit-update ECO, and the
+own checks that need their parasitics, are still to come.

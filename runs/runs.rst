@@ -1321,11 +1321,51 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 100,733 (placement)
      - cut_load.rst
    * - finish-cut-2
-     - ``make finish`` (FLOW_CORES=8) from an empty build on a new machine at 86e391f (the RTL and flow of finish-cut-1), alone: synthesis to placement 25 min, the tree and global route equal to finish-cut-1's in every figure read (tree repair +15.36 ps, 637 + 3 + 206 hold buffers, global route +13.56 ps setup, +7.35 ps hold); detailed route iterations 0 to 2 took 44.6, 48.9 and 29.3 min (6,534 then 5,596 violations) and it was still running at the stop, so no final database and no sign-off
+     - ``make finish`` (FLOW_CORES=8) from an empty build on a new machine at 86e391f (the RTL and flow of finish-cut-1), alone: 3 h 44 min; synthesis to placement about 25 min; the tree and global route equal to finish-cut-1's in every figure read (tree repair +15.36 ps, 637 + 3 + 206 hold buffers, global route +13.56 ps setup, +7.35 ps hold, no overflow); detailed route 2 h 21 min, 35.9 GB peak, iteration 28 to 0 violations, 692,206 um; final IR drop by the flow 70.3 mV VDD, 67.9 mV VSS; 103,812 standard cells, 12,957.0 um2; not yet signed off
      - +13.6 (global route)
      -
      - +7.35 (global route)
      - 0
+     - 0
+     - 12,957
+     - 103,812
+     - cut_load.rst
+   * - vt-cut2
+     - ``make check-vt`` on finish-cut-2's 6_final.odb: SLVT 13.4%, limit 35%: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
+   * - fp-cut2
+     - ``make floorplan-check`` on finish-cut-2's 6_final.odb: outline, macros, pins and 8,250 scan flops as frozen, 0 failures
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
+   * - holdcount-cut2
+     - ``make hold-count`` on finish-cut-2's 6_final.odb: 1,007 hold buffers (858 functional, 119 at macros, 19 both, 8 on SI pins, 3 on SI and functional), 73.4 um2, 0.57% of the cell area; 11 serve SI pins, at most 1,000: PASS
+     -
+     -
+     -
+     -
+     -
+     - 12,957
+     - 103,812
+     - cut_load.rst
+   * - scan-cut2
+     - ``make scan-shift`` on finish-cut-2's 6_final.odb: 8 chains shift their pattern through (1,111 flops each on chains 0 to 5, 1,107, 477; all inverting), all 8,250 scan flops traced; 9 passed, 5 min 20 s
+     -
+     -
+     -
+     -
      -
      -
      -
