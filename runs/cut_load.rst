@@ -148,6 +148,9 @@ reached 0 violations at iteration 28; the whole ``make finish`` took
    * - scan shift
      - scan-cut2
      - all 8 chains shift through, 9 passed
+   * - standard-cell idle power (at most 15% of the workload)
+     - power-cut2
+     - 12.18% (6.434 of 52.832 mW), gate-level tx_busy_pct 100.00, PASS
 
 The hold buffers after the tree are those of finish-cut-1 (637, 3 and 206);
 why they are more than twice finish-restitch-3's 376 was not read. The

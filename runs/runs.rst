@@ -1370,3 +1370,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - cut_load.rst
+   * - power-cut2
+     - ``make power`` on finish-cut-2 (6_final.spef), beside the other own checks: workload 52.832 mW of standard cells, idle 6.434 mW, 12.18% (limit 15%): PASS; hold buffers 0.047 mW in the workload; gate-level tx_busy_pct 100.00; 19 min 41 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst

@@ -20,7 +20,7 @@ Open items: the release runs of both versions ran in two parts on one build fold
 
 Release 1.1's RTL, and the frozen block built from it for release 1.2, leave a reloaded slot valid with its old key when ring_rst_n drops the load within about 10 ns of the ring_clk edge at which the node takes the CMD write: a query then shows the slot valid, a switch to it is accepted, and the substream's TLPs leave under the retired key. The interface chapter (Resets, Commands) has such a slot invalid. Main's RTL carries the repair from commit 29f7469: both ends of ring_cdc's request toggle clear on rst_n alone, and a load that fits its slot clears the slot's valid bit even while the ring reset's copy is asserted (doc/ide_tx.rst; runs/cut_load.rst has the cause). The testbench's resets run cuts a reload at 109 points; it fails on the RTL before the repair (bench-cut-0: 21 of 74 and 15 of 35 cuts leave the old key) and passes with it (bench-cut-1: 12 of 12 runs). With the repair, `signoff run --only lock,design,bench,coverage,mutants` passes (func-cut-1: coverage 98.98% of lines and 97.32% of branches, mutants 28 of 30 and 15 of 20 in control), and both Murphi models find no error (model-cut-1).
 
-The repair needs no ECO of a routed database: the flow lays the block out anew from the repaired RTL, with release 1.2's flow, outline, macro and pin places. The outline derived from it is the frozen one. Two runs of `make finish` from an empty build gave the same figures up to global route: 100,733 cells after placement, +15.4 ps after the tree, and at global route +13.6 ps of setup, +7.35 ps of hold and no overflow (finish-cut-1, finish-cut-2). finish-cut-2 then routed to 0 violations: 103,812 standard cells, 12,957.0 um2, SLVT 13.4%, the frozen outline, macros, pins and scan flops, all eight chains shift through, and 1,007 hold buffers, 11 of them serving SI pins (vt-cut2, fp-cut2, scan-cut2, holdcount-cut2; runs/cut_load.rst). No sign-off run has read it yet.
+The repair needs no ECO of a routed database: the flow lays the block out anew from the repaired RTL, with release 1.2's flow, outline, macro and pin places. The outline derived from it is the frozen one. Two runs of `make finish` from an empty build gave the same figures up to global route: 100,733 cells after placement, +15.4 ps after the tree, and at global route +13.6 ps of setup, +7.35 ps of hold and no overflow (finish-cut-1, finish-cut-2). finish-cut-2 then routed to 0 violations: 103,812 standard cells, 12,957.0 um2, SLVT 13.4%, the frozen outline, macros, pins and scan flops, all eight chains shift through, 1,007 hold buffers, 11 of them serving SI pins, and standard-cell idle power 12.18% of the workload (6.434 of 52.832 mW) with tx_busy_pct 100.00 at gate level (vt-cut2, fp-cut2, scan-cut2, holdcount-cut2, power-cut2; runs/cut_load.rst). No sign-off run has read it yet.
 
 Still to do for this repair: the whole sign-off run of the new frozen block (`--record`, then `--release`) with the own checks that read its parasitics (clock and reserve checks), the kit-update ECO on it with its sign-off and own checks (the wire check among them), the hand-off views, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. Until then no database built from main's RTL is signed off, and the tables below give the figures of release 1.1 and of the 1.2 work, both on the RTL before the repair.
 
