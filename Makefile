@@ -364,9 +364,13 @@ ECO_ROUND ?= kept
 # stitched by the tree, the first route left 253 violations at iteration 64
 # (10 at its best, iterations 13 to 16) in the densest S-box rows, where
 # release 1.1's round (eco-14) had reached 0; one pass follows it
-# (runs/eco_margins.rst, eco-16).
+# (runs/eco_margins.rst, eco-16). That route, run on to iteration 64 while
+# its violations rose from iteration 17, rewired 224 kept nets by the
+# router's own choice, where eco-14's, ended at iteration 10, rewired none;
+# so the first route now ends at iteration 16, before the router widens its
+# boxes, and the pass routes again what it leaves.
 ECO_RIPUP_PASSES ?= 1
-ECO_FIRST_END_ITER ?= 64
+ECO_FIRST_END_ITER ?= 16
 ECO_RIPUP_END_ITER ?= 64
 ECO_RIPUP_MARGIN ?= 1.0
 ECO_KEPT = $(filter kept,$(ECO_ROUND))
