@@ -153,6 +153,19 @@ reached 0 violations at iteration 28; the whole ``make finish`` took
      - 12.18% (6.434 of 52.832 mW), gate-level tx_busy_pct 100.00, PASS
 
 The hold buffers after the tree are those of finish-cut-1 (637, 3 and 206);
-why they are more than twice finish-restitch-3's 376 was not read. The
-sign-off runs of the new frozen block and of its kit-update ECO, and the
-own checks that need their parasitics, are still to come.
+why they are more than twice finish-restitch-3's 376 was not read.
+
+Sign-off of the new frozen block
+--------------------------------
+
+``se12``, ``signoff run signoff/ide_tx.toml --record -j 12`` on
+finish-cut-2's database at 56d2493, alone: SIGNOFF PASS, 29 passed, with
+frozen, antenna, rebuilt and levels N/A and the record written, not
+compared. Setup +28.0 ps at SS, hold +5.6 ps, 92.46 mW, 12,957 um2 of
+cell area, 692,210 um of wire, 98,607 cells after synthesis, 34,943 timed
+endpoints and 17 exceptions over 1,662 of them; first ciphertext after 31
+cycles, tx_busy_pct 100 in the workload and in the 3-DW run. The longest
+checks: rtl 4,213 s, mutants 3,762 s, routing 2,727 s, drc 2,424 s, ir
+2,146 s, gatesim 1,995 s, power 1,503 s, lvs 866 s. It rewrote the ide_tx
+rows of runs/signoff.csv. The run was not made with the release bars, and
+the machine was replaced after it, so its database was not kept.

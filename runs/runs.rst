@@ -1380,3 +1380,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - cut_load.rst
+   * - se12
+     - ``signoff run signoff/ide_tx.toml --record -j 12`` on finish-cut-2's 6_final.odb at 56d2493, alone: SIGNOFF PASS, 29 passed (N/A: frozen, antenna, rebuilt, levels; record written, not compared), about 72 min (47 GB of memory and 27 GB of swap at its peak); setup +28.0 ps SS, hold +5.6 ps; cell area 12,957 um2; wire 692,210 um; 92.46 mW; 98,607 cells after synthesis; 34,943 timed endpoints, 17 exceptions over 1,662; first ciphertext 31 cycles, tx_busy_pct 100, 3-DW 100; runs/signoff.csv's ide_tx rows rewritten
+     - +28.0
+     -
+     - +5.6
+     -
+     - 0
+     - 12,957
+     -
+     - cut_load.rst
