@@ -155,6 +155,14 @@ reached 0 violations at iteration 28; the whole ``make finish`` took
 The hold buffers after the tree are those of finish-cut-1 (637, 3 and 206);
 why they are more than twice finish-restitch-3's 376 was not read.
 
+The machine was replaced after finish-cut-2 and its build was lost.
+``finish-cut-3`` ran ``make finish`` again from an empty build at f5c8891,
+whose RTL, flow and scripts are those of finish-cut-2: 3 h 20 min, with the
+same figures wherever read, from the tree's repair to the detailed wire
+(692,206 um), and the same 103,812 cells and 12,957.0 um2; ``make picture``
+drew from it the same PNG, byte for byte. Its final database is the one
+signed off below.
+
 Sign-off of the new frozen block
 --------------------------------
 

@@ -1390,3 +1390,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 12,957
      -
      - cut_load.rst
+   * - finish-cut-3
+     - ``make finish FLOW_CORES=8`` from an empty build on a new machine at f5c8891 (the RTL, flow and scripts of finish-cut-2), alone: 3 h 20 min, 36.2 GB peak in detailed route (2 h 24 min); the same figures as finish-cut-2 wherever read (tree repair +15.36 ps, 637 + 3 + 206 hold buffers, global route +13.56 ps setup, +7.35 ps hold, no overflow, detailed route to 0 violations, 692,206 um); 6_final.odb md5 05b4e3d80081, 6_final.def abce06b5a2f7, 6_final.v 81bc2e44801b
+     - +13.6 (global route)
+     -
+     - +7.35 (global route)
+     - 0
+     - 0
+     - 12,957
+     - 103,812
+     - cut_load.rst
