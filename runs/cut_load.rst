@@ -177,3 +177,29 @@ checks: rtl 4,213 s, mutants 3,762 s, routing 2,727 s, drc 2,424 s, ir
 2,146 s, gatesim 1,995 s, power 1,503 s, lvs 866 s. It rewrote the ide_tx
 rows of runs/signoff.csv. The run was not made with the release bars, and
 the machine was replaced after it, so its database was not kept.
+
+``se13``, ``signoff run signoff/ide_tx.toml --release -j 12`` on
+finish-cut-3's database at 8a9d617, against se12's record, alone: the
+release bars, and SIGNOFF PASS, 1 h 16 min 57 s, 28.4 GB max RSS::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        42 of 42 items passed, 940 s
+   PASS  gatesim      24 of 24 items passed, 1719 s
+   PASS  ir           2 of 2 items passed, 2004 s
+   PASS  drc          3 of 3 items passed, 2261 s
+   PASS  routing      5 of 5 items passed, 2740 s
+   PASS  mutants      2 of 2 items passed, 3947 s
+   PASS  rtl          7 of 7 items passed, 4434 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ide_tx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every recorded figure equals se12's. Setup +28.0 ps at SS (+88.5 TT,
++121.6 FF), hold +30.1 ps at SS, +14.8 TT, +5.6 FF; shift setup +594.6 ps
+at SS; worst slew 301.3 ps (limit 320); static IR drop 1.77% on VDD and
+2.74% on VSS (limit 3%); 92.46 mW; 0 of 103,969 signal nets open; DRC on
+85 of the die's 425 windows; the RTL compare proved 7,934 of 8,381
+registers, the other 447 compare points by 64 random runs of 20,000 cycles;
+coverage 98.98% of lines and 97.32% of branches; mutants 28 of 30 and 15 of
+20 in control (the same survivors as func-cut-1).

@@ -1400,3 +1400,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 12,957
      - 103,812
      - cut_load.rst
+   * - se13
+     - ``signoff run signoff/ide_tx.toml --release -j 12`` on finish-cut-3's 6_final.odb at 8a9d617 against se12's record, alone: SIGNOFF PASS, 30 passed (record 22 of 22; frozen, antenna, rebuilt, levels not applicable), 1 h 16 min 57 s, 28.4 GB max RSS; setup +28.0 ps SS, +88.5 TT, +121.6 FF; hold +30.1 SS, +14.8 TT, +5.6 ps FF; shift setup +594.6 ps; worst slew 301.3 ps; IR 1.77% VDD, 2.74% VSS; 92.46 mW; 0 of 103,969 signal nets open; DRC on 85 of 425 windows; rtl 7 of 7 (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs); coverage 98.98% and 97.32%; mutants 28 of 30, 15 of 20
+     - +28.0
+     -
+     - +5.6
+     -
+     - 0
+     - 12,957
+     - 103,812
+     - cut_load.rst
