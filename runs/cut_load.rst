@@ -203,3 +203,46 @@ at SS; worst slew 301.3 ps (limit 320); static IR drop 1.77% on VDD and
 registers, the other 447 compare points by 64 random runs of 20,000 cycles;
 coverage 98.98% of lines and 97.32% of branches; mutants 28 of 30 and 15 of
 20 in control (the same survivors as func-cut-1).
+
+Own checks of the new frozen block
+----------------------------------
+
+``own-cut3``, ``make -k own-checks hold-count`` on the same database with
+se13's parasitics, 44 min beside the first session of the kit-update ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset check
+     - 11 passed
+   * - SLVT share (at most 35%)
+     - 13.4%, PASS
+   * - scan shift
+     - all 8 chains shift through, 8,250 flops, 9 passed
+   * - clk insertion (at most 350 ps, build target 320 ps)
+     - 324.3 ps at SS (target missed), 214.6 ps at FF, PASS
+   * - clk skew (at most 80 ps, build target 60 ps)
+     - **83.0 ps at SS, FAIL**; 55.1 ps at FF
+   * - round path and GHASH loop reserve (at least 55 ps)
+     - +58.7 ps and +194.2 ps, PASS
+   * - outline, macros, pins, scan flops
+     - 0 failures
+   * - standard-cell idle power (at most 15% of the workload)
+     - 12.18% (6.434 of 52.832 mW), gate-level tx_busy_pct 100.00, PASS
+   * - hold buffers serving SI pins (at most 1,000)
+     - 11 of 1,007, PASS
+
+The clock check judges late arrivals with the SDC's 5% derates over the
+7,784 clk sinks, the nine SRAM clock pins among them. At SS the two latest
+are the clock pins of u_keyslot's counter banks 0 and 1 (324.3 and
+322.9 ps), and the earliest is a round-key flop of u_ring's unit 3
+(241.3 ps); every other sink lies within 78.0 ps of it (the hash-subkey
+bank's clock pin at 319.3 ps), so those two pins alone take the skew over
+80 ps. Without derates the skew is 79.1 ps. Sign-off's own skew figure,
+which it reads between launching and capturing registers, is 63.1 ps
+(se13, not judged against this limit). The spread of the arrivals was read
+by a copy of the check's session that wrote every sink's arrival to a file
+outside the repository.
+

@@ -1410,3 +1410,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      - 12,957
      - 103,812
      - cut_load.rst
+   * - own-cut3
+     - ``make -k own-checks hold-count`` on finish-cut-3's 6_final.odb with se13's parasitics (SS.spef, FF.spef) at 92b1713, beside eco-17's first session, 44 min: xcheck 11 passed; SLVT 13.4% (limit 35%) PASS; scan shift 9 passed (8 chains, 8,250 flops); clock check FAIL, 14 passed and 2 failed: clk insertion 324.3 ps SS (320 ps target missed, limit 350), 214.6 ps FF; skew 83.0 ps at SS in func and shift (limit 80 ps; 79.1 ps without derates; latest sinks the clock pins of u_keyslot's counter banks 0 and 1 at 324.3 and 322.9 ps, earliest a round-key flop of u_ring's unit 3 at 241.3 ps), 55.1 ps FF; reserve: round path +58.7 ps, GHASH loop +194.2 ps (at least 55) PASS; floorplan 0 failures; standard-cell idle power 12.18% (6.434 of 52.832 mW, limit 15%) PASS, gate-level tx_busy_pct 100.00, hold buffers 0.047 mW; hold buffers 1,007, 11 serving SI pins (limit 1,000) PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut_load.rst
