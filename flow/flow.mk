@@ -29,14 +29,15 @@ STAMP_INPUTS_cts = $(FLOW_STAMPS)/place.sum flow/stages/cts.mk flow/hooks/pre_ct
 STAMP_INPUTS_groute = $(FLOW_STAMPS)/cts.sum flow/stages/route.mk flow/hooks/groute_report.tcl flow/hooks/hold_repair.tcl
 STAMP_INPUTS_route = $(FLOW_STAMPS)/groute.sum
 STAMP_INPUTS_eco = $(FLOW_STAMPS)/route.sum flow/hooks/route_eco.tcl flow/eco_route.tcl
-STAMP_INPUTS_finish = $(FLOW_STAMPS)/route.sum flow/hooks/final_report.tcl
+STAMP_INPUTS_trim = $(FLOW_STAMPS)/route.sum flow/hooks/clock_trim.tcl
+STAMP_INPUTS_finish = $(FLOW_STAMPS)/trim.sum flow/hooks/final_report.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(FLOW_DONT_USE) $(FLOW_CORES)$(if $(STAMP_EXTRA_$*), $(STAMP_EXTRA_$*))"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
-.PHONY: FORCE synth floorplan gplace place cts groute route eco finish ci-flow layout-image
+.PHONY: FORCE synth floorplan gplace place cts groute route trim eco finish ci-flow layout-image
 
 $(FLOW_STAMPS)/synth.sum: $(FLOW_STAMPS)/yosys.sum
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum
@@ -46,7 +47,8 @@ $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum
 $(FLOW_STAMPS)/groute.sum: $(FLOW_STAMPS)/cts.sum
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/groute.sum
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum
-$(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/route.sum
+$(FLOW_STAMPS)/trim.sum: $(FLOW_STAMPS)/route.sum
+$(FLOW_STAMPS)/finish.sum: $(FLOW_STAMPS)/trim.sum
 
 # The SDC enters at 1_synth, so a change of it alone keeps the netlist.
 $(FLOW_STAMPS)/yosys.done: $(FLOW_STAMPS)/yosys.sum
@@ -99,7 +101,22 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/route.done
 	  openroad -exit -no_splash flow/hooks/route_eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/route_eco.log
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/route.done
+# Vt trim of the clk tree's early leaves on the routed block, from the
+# router's database to the one that the finish stage reads. Extraction and
+# SDC are those of the final report. The first session chooses the swaps on
+# extracted parasitics, the second applies them to the router's database.
+$(FLOW_STAMPS)/trim.done: $(FLOW_STAMPS)/trim.sum $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_trim_swaps.tcl
+	set -o pipefail; TRIM_IN=$(FLOW_RESULTS)/5_3_fillcell.odb TRIM_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  TRIM_SWAPS=$(FLOW_RESULTS)/5_trim_swaps.tcl FUNC_SDC=$(CURDIR)/flow/ide_tx_func.sdc FLOW_SCAN_FREE=1 \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -threads $(FLOW_CORES) -exit -no_splash flow/hooks/clock_trim.tcl 2>&1 | tee $(FLOW_WORK)/logs/clock_trim.log
+	set -o pipefail; TRIM_APPLY=1 TRIM_IN=$(FLOW_RESULTS)/5_3_fillcell.odb TRIM_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  TRIM_SWAPS=$(FLOW_RESULTS)/5_trim_swaps.tcl \
+	  openroad -exit -no_splash flow/hooks/clock_trim.tcl 2>&1 | tee -a $(FLOW_WORK)/logs/clock_trim.log
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/trim.done
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/final_report.tcl \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
@@ -111,6 +128,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 groute: $(FLOW_STAMPS)/groute.done
 route: $(FLOW_STAMPS)/route.done
+trim: $(FLOW_STAMPS)/trim.done
 eco: $(FLOW_STAMPS)/eco.done
 finish: $(FLOW_STAMPS)/finish.done
 
