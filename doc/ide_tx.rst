@@ -183,6 +183,8 @@ clk enters at the centre of the north edge. Clock gates (ICG cells with their te
 
 The clk tree is built to an insertion delay of at most 320 ps and a skew of at most 60 ps at every corner, SRAM clock pins included, against limits of 350 ps and 80 ps. The margins of 30 ps and 20 ps are kept for the late kit update, which raises wire capacitance.
 
+The counter banks' clock pins are clocked about 18 ps late on purpose, for their ce_in paths from the framer, and are the tree's latest sinks. After detailed routing, the trim stage takes every leaf buffer whose sinks arrive more than 72 ps before the latest clk sink at SS (late arrivals with the SDC's derates, extracted parasitics) from SLVT to LVT, and if need be on to RVT. The Vt twins share footprint and pins, so no wire changes. A swap is taken back where it would leave under 5 ps of hold slack at its sinks' inputs, under 25 ps of setup slack at their outputs, or the setup slack of the round path or the GHASH loop lower than before and under 58 ps.
+
 Full scan uses eight chains: seven on clk and one on ring_clk, so no chain mixes clocks. Flops are swapped to SDFH after the floorplan. The chains are stitched by placement after global placement, so that placement sees them, and stitched again once the clock tree is built, in the tree's order: a depth-first walk from each clock port, children latest first, with the flops of one leaf driver in nearest-neighbour order. A hop then joins flops of one leaf driver or, mostly, of two leaves that meet within a level or two of the tree; between sibling leaves the walk runs from the later to the earlier. Where the two clocks agree within a few picoseconds a QN-to-SI hop needs no hold buffer. The seven clk chains are cut from the walk in equal lengths (1,111 flops, the last 1,107) and chain 7 takes the 477 ring_clk flops. scan_mode bypasses the reset synchronizers, and no chain ends on a synchronizer's first stage.
 
 Hold is repaired by class of endpoint, each to the largest hold slack that the route and extraction took from an endpoint of that class on release 1.1 (runs/scan_restitch.rst): 7 ps for a scan hop whose leaves meet within two levels of the tree, 17 ps for a scan hop between leaves further apart or from a scan port, and 13 ps for every functional endpoint (D and enable pins, SRAM inputs, outputs). The repair runs after the tree and again after the global route.

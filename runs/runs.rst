@@ -1420,3 +1420,33 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - cut_load.rst
+   * - finish-trim-1
+     - ``make route FLOW_CORES=8`` from an empty build on a new machine (the inputs of every stage through route those of c613528), then ``make finish FLOW_CORES=8`` at 6e92382, which adds the trim stage, alone: route 3 h 30 min (detailed route 2 h 30 min, 36.7 GB peak), trim 8 min, finish 10 min; the same route as finish-cut-3 wherever read (global route +7.35 ps hold, detailed route to 0 violations, 692,206 um); trim: clk sinks at SS 241.3 to 324.3 ps before (skew 83.0 ps, as own-cut3), 202 swaps on 162 leaf buffers (162 to LVT, 40 of them on to RVT), 0 refused, 252.3 to 324.3 ps after (skew 72.0 ps), round-path reserve 58.7 to 58.8 ps; 6_final.odb md5 482d9ef8a3b2, 6_final.def e7602f58815b, 6_final.v c4c4f760c186; the picture is byte for byte finish-cut-3's
+     - +28.0 (se14)
+     -
+     - +5.9 (se14)
+     - 0
+     - 0
+     - 12,957
+     - 103,812
+     - clock_trim.rst
+   * - se14
+     - ``signoff run signoff/ide_tx.toml --release -j 12`` on finish-trim-1's 6_final.odb at 6e92382 against se12's record, with 32 GB of swap (24 GB less than the runs before) and two short timing sessions of a few GB beside its first 10 minutes: SIGNOFF FAIL, 29 passed, failed: rtl, whose read of the RTL by read_slang was killed by the kernel for want of memory (yosys exited with -9) at 830 s; every other check passed, record 22 of 22; setup +28.0 ps SS, +88.5 TT, +121.6 FF; hold +30.1 SS, +14.8 TT, +5.9 ps FF; shift setup +594.6 ps; worst slew 301.3 ps; IR 1.77% VDD, 2.74% VSS; 92.27 mW; 0 of 103,969 signal nets open; clock port skew within 50 ps at every corner; 44 min
+     - +28.0
+     -
+     - +5.9
+     -
+     - 0
+     - 12,957
+     - 103,812
+     - clock_trim.rst
+   * - own-trim1
+     - ``make -k own-checks hold-count`` on finish-trim-1's 6_final.odb with se14's parasitics (SS.spef, FF.spef) at 6e92382, beside the last 7 minutes of se14 and the first 35 of se15, 51 min: xcheck 11 passed; SLVT 13.3% (limit 35%) PASS; scan shift 9 passed (8 chains, 8,250 flops); clock check 16 passed: clk insertion 324.3 ps SS (320 ps target missed, limit 350), 214.6 ps FF; skew 72.0 ps at SS in func and shift (limit 80 ps, 60 ps target missed; 68.6 ps without derates; latest the clock pin of u_keyslot's counter bank 0, earliest u_cipher/keystream_memory[2][102] at 252.3 ps), 52.0 ps FF; reserve: round path +58.8 ps, GHASH loop +188.8 ps (at least 55) PASS; floorplan 0 failures; standard-cell idle power 12.21% (6.428 of 52.640 mW, limit 15%) PASS, gate-level tx_busy_pct 100.00, hold buffers 0.047 mW; hold buffers 1,007, 11 serving SI pins (limit 1,000) PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_trim.rst
