@@ -81,8 +81,9 @@ Results
 failed on one check: the rtl compare's read of the RTL was killed by the
 kernel for want of memory, on a machine that had 32 GB of swap in place of
 56 GB, beside two short timing sessions of this record. Every other check
-passed, the record check 22 of 22. ``se15`` repeats it alone with 56 GB of
-swap.
+passed, the record check 22 of 22. ``se15`` repeated it with 56 GB of swap
+and nothing but the last 35 minutes of ``own-trim1`` beside it: SIGNOFF
+PASS, 30 passed, rtl 7 of 7, with every figure that se14 read the same.
 
 ``own-trim1``, ``make -k own-checks hold-count`` on ``finish-trim-1``'s
 6_final.odb with se14's parasitics (SS.spef, FF.spef), 51 minutes, beside

@@ -1450,3 +1450,13 @@ on, clocks are propagated and hold is the worse of SS and FF.
      -
      -
      - clock_trim.rst
+   * - se15
+     - ``signoff run signoff/ide_tx.toml --release -j 12 --out build/signoff/se15`` on finish-trim-1's 6_final.odb at 6e92382 (679d0a3 added only records) against se12's record, with 56 GB of swap, beside the last 35 minutes of own-trim1: SIGNOFF PASS, 30 passed (record 22 of 22; frozen, antenna, rebuilt, levels not applicable), 1 h 17 min; setup +28.0 ps SS, +88.5 TT, +121.6 FF; hold +30.1 SS, +14.8 TT, +5.9 ps FF; shift setup +594.6 ps; worst slew 301.3 ps; IR 1.77% VDD, 2.74% VSS; 92.27 mW; 0 of 103,969 signal nets open; DRC on 85 of 425 windows; rtl 7 of 7 (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs); coverage 98.98% and 97.32%; mutants 28 of 30, 15 of 20; sign-off's clk skew figure 53.8 ps
+     - +28.0
+     -
+     - +5.9
+     -
+     - 0
+     - 12,957
+     - 103,812
+     - clock_trim.rst

@@ -4,7 +4,7 @@ ide_tx is the transmit-side PCIe IDE engine of one Gen4 x2 root port. It takes T
 
 ![ide_tx after routing](runs/ide_tx_routed.png)
 
-The routed frozen block built from main's RTL (finish-cut-3), drawn by `make picture`.
+The routed frozen block built from main's RTL (finish-trim-1), drawn by `make picture`.
 
 ![ide_tx after the kit-update ECO](runs/ide_tx_eco_wires.png)
 
@@ -14,46 +14,47 @@ The kit-update ECO of the frozen block built from the RTL before commit 29f7469 
 
 Main's RTL carries the repair of a load cut by ring_rst_n (commit 29f7469): a reload that the ring reset drops leaves its slot invalid, so that a later switch to it is refused, as the interface chapter requires (Resets, Commands). Every database that was signed off before se13 was built from the RTL before that commit, and leaves such a slot valid with its old key, so that a switch to it is accepted and the substream's TLPs leave under the retired key (runs/cut_load.rst). That includes release 1.1 (the files of commit 17df7a5), the last release, whose frozen block and ECO database are both signed off.
 
-The frozen block built from main's RTL (finish-cut-3: `make finish` from an empty build at commit f5c8891; 103,812 standard cells, 12,957.0 um2; die 243.810 x 162.540 um, core 239.490 x 158.220 um, as frozen) passes the whole `signoff run signoff/ide_tx.toml --release`: SIGNOFF PASS, 30 checks passed (se13). Of the own checks (own-cut3), all but one pass on it: the four-state reset check, SLVT share, scan shift through all eight chains, the round-path and GHASH reserves, the floorplan, standard-cell idle power and the hold-buffer count. The clock check fails: the clk skew at SS is 83.0 ps with 5% OCV (79.1 ps without), over the 80 ps limit (own-cut3). It is therefore not signed off against every target.
+The frozen block built from main's RTL is finish-trim-1: `make route` from an empty build, then `make finish` at commit 6e92382, whose trim stage takes the clk tree's early leaf buffers from SLVT to LVT or RVT on the routed database (runs/clock_trim.rst); 103,812 standard cells, 12,957.0 um2; die 243.810 x 162.540 um, core 239.490 x 158.220 um, as frozen. It passes the whole `signoff run signoff/ide_tx.toml --release`: SIGNOFF PASS, 30 checks passed (se15), and every own check (own-trim1): the four-state reset check, SLVT share, scan shift through all eight chains, the clock check (clk skew 72.0 ps at SS against the 80 ps limit), the round-path and GHASH reserves, the floorplan, standard-cell idle power and the hold-buffer count. It is the first database built from main's RTL that is signed off and within every limit of the frozen block's column below; its build targets of 60 ps skew and 320 ps insertion at SS are missed (below).
 
-Not yet done for main's RTL: the kit-update ECO on that frozen block with its sign-off, own checks and wire check; the hand-off views from it; and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. No ECO database built from main's RTL is signed off, and no release carries the repair. The pending list is empty. Each figure below names its run, recorded in runs/runs.rst.
+Not yet done for main's RTL: the kit-update ECO on that frozen block with its sign-off, own checks and wire check; the hand-off views from it; and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. No ECO database built from main's RTL is signed off, and no release carries the repair: the last release, 1.1 (commit 17df7a5), was built from the RTL before commit 29f7469. The pending list is empty. Each figure below names its run, recorded in runs/runs.rst.
 
 ## Misses and open items
 
-- clk skew at SS: 83.0 ps on the frozen block built from main's RTL, over the 80 ps limit (own-cut3). The latest sink is the clock pin of u_keyslot's counter bank 0 (324.3 ps), the earliest a round-key flop of u_ring (241.3 ps). The 60 ps build target is missed at SS on every database so far (release 1.1: 72.6 ps frozen, 73.1 ps ECO).
-- clk insertion at SS: 324.3 ps on the same block, within the 350 ps limit and over the 320 ps build target that keeps 30 ps for the kit update (own-cut3).
+- clk skew at SS: 72.0 ps on the frozen block built from main's RTL (own-trim1), within the 80 ps limit and over the 60 ps build target that keeps 20 ps for the kit update, which every database so far has missed at SS (release 1.1: 72.6 ps frozen, 73.1 ps ECO). The trim stage brings the early sinks to 72 ps before the latest, the clock pins of u_keyslot's counter banks, which are clocked late on purpose (runs/clock_trim.rst).
+- clk insertion at SS: 324.3 ps on the same block, within the 350 ps limit and over the 320 ps build target that keeps 30 ps for the kit update (own-trim1).
 - The kit-update ECO of the block built from main's RTL, its sign-off and the release run: not yet run (above).
 - The release runs have so far run in two parts on one build folder (a `make finish` from an empty build, then `make signoff`), never as one command from an empty folder, which takes about 6 h.
 - The detailed router's own check of release 1.1's frozen database (check-1, check-2) read up to 52 violations in one 30 um box where the sign-off routing and DRC checks pass, 41 of them at gaps between two via pads of one net that a wire of the net covers in the database; why was not found (runs/route_eco.rst).
 - The frozen block built from main's RTL has 1,007 hold buffers where the block before the repair had 446; why was not read (runs/cut_load.rst).
+- The trim stage's own closing `report_worst_slack -max` printed -760.90 ps after its swaps, where a fresh session on the trimmed database read +27.99 ps and every path group met; why was not found, and no figure is taken from it (runs/clock_trim.rst).
 - Every figure that rests on the fakeram views is an estimate, because those views are typical only.
 
 ## Targets
 
-The frozen block is finish-cut-3, built from main's RTL, on the installed kit. The ECO column is release 1.1's ECO database (eco-14, built from the RTL before commit 29f7469), judged on the updated kit, until the ECO of the new frozen block is made and signed off. Timing is extracted, at SS with 5% OCV unless a corner is named.
+The frozen block is finish-trim-1, built from main's RTL, on the installed kit. The ECO column is release 1.1's ECO database (eco-14, built from the RTL before commit 29f7469), judged on the updated kit, until the ECO of the new frozen block is made and signed off. Timing is extracted, at SS with 5% OCV unless a corner is named.
 
 | target | limit | frozen block, main's RTL | run | ECO database, release 1.1 | run |
 |---|---|---|---|---|---|
-| clock at SS, func | 1.0 GHz, no setup violation | +28.0 ps (TT +88.5, FF +121.6) | se13 | +28.0 ps (TT +117.9, FF +144.2) | se5 |
-| hold, func and shift | no violation | +30.1 ps SS, +14.8 ps TT, +5.6 ps FF | se13 | +34.7 ps SS, +18.6 ps TT, +9.8 ps FF | se5 |
-| shift mode setup | no violation | +594.6 ps (10 ns) | se13 | +618.1 ps (10 ns) | se5 |
-| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items, worst slew 301.3 ps) | se13 | met (13 of 13 items, worst slew 319.5 ps) | se5 |
-| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | se13 bench, own-cut3 | 100.00 RTL (3-DW 100.00), 100.00 gate level | se5 bench, own-eco14 |
-| first ciphertext | at most 36 cycles | 31 | se13 bench | 31 | se5 |
-| SLVT share | at most 35% of cells | 13.4% | own check, own-cut3 | 8.0% | own check, own-eco14 |
-| clk insertion delay | at most 350 ps (build target 320) | 324.3 ps SS (build target missed), 214.6 ps FF | own check, own-cut3 | 302.1 ps SS, 198.2 ps FF | own check, clock-eco14 |
-| clk skew | at most 80 ps (build target 60) | **83.0 ps SS, limit missed**; 55.1 ps FF | own check, own-cut3 | 73.1 ps SS (build target missed), 49.1 ps FF | own check, clock-eco14 |
-| setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +58.7 ps and +194.2 ps | own check, own-cut3 | spent by the update, not judged (+34.8 ps and +169.7 ps) | own check, reserve-eco14 |
-| standard-cell idle power | at most 15% of full load | 12.18% (6.434 of 52.832 mW) | own check, own-cut3 | 11.95% (6.43 of 53.82 mW) | own check, own-eco14 |
-| static IR drop | 3% per rail | 1.77% VDD, 2.74% VSS | se13 | 1.96% VDD, 2.39% VSS | se5 |
-| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | se13 | passed (DRC on 85 of 425 windows) | se5 |
-| RTL against the final netlist | proved | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se13 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se5 |
-| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | se13 | 98.98% and 97.32% | se5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | se13 | 28 of 30, 15 of 20 | se5 |
-| scan chains | every chain shifts through | 8 of 8 (1,111 flops each on chains 0 to 5, 1,107, 477) | own check, own-cut3 | 8 of 8 | own check, own-eco14 |
+| clock at SS, func | 1.0 GHz, no setup violation | +28.0 ps (TT +88.5, FF +121.6) | se15 | +28.0 ps (TT +117.9, FF +144.2) | se5 |
+| hold, func and shift | no violation | +30.1 ps SS, +14.8 ps TT, +5.9 ps FF | se15 | +34.7 ps SS, +18.6 ps TT, +9.8 ps FF | se5 |
+| shift mode setup | no violation | +594.6 ps (10 ns) | se15 | +618.1 ps (10 ns) | se5 |
+| slew, capacitance, port buffers | within Liberty and 320 ps, every port buffered | met (13 of 13 items, worst slew 301.3 ps) | se15 | met (13 of 13 items, worst slew 319.5 ps) | se5 |
+| throughput, tx_busy_pct | at least 99.5 | 100.00 RTL (3-DW 100.00), 100.00 gate level | se15 bench, own-trim1 | 100.00 RTL (3-DW 100.00), 100.00 gate level | se5 bench, own-eco14 |
+| first ciphertext | at most 36 cycles | 31 | se15 bench | 31 | se5 |
+| SLVT share | at most 35% of cells | 13.3% | own check, own-trim1 | 8.0% | own check, own-eco14 |
+| clk insertion delay | at most 350 ps (build target 320) | 324.3 ps SS (build target missed), 214.6 ps FF | own check, own-trim1 | 302.1 ps SS, 198.2 ps FF | own check, clock-eco14 |
+| clk skew | at most 80 ps (build target 60) | 72.0 ps SS (build target missed), 52.0 ps FF | own check, own-trim1 | 73.1 ps SS (build target missed), 49.1 ps FF | own check, clock-eco14 |
+| setup reserve of the round path and GHASH loop at freeze | at least 55 ps | +58.8 ps and +188.8 ps | own check, own-trim1 | spent by the update, not judged (+34.8 ps and +169.7 ps) | own check, reserve-eco14 |
+| standard-cell idle power | at most 15% of full load | 12.21% (6.428 of 52.640 mW) | own check, own-trim1 | 11.95% (6.43 of 53.82 mW) | own check, own-eco14 |
+| static IR drop | 3% per rail | 1.77% VDD, 2.74% VSS | se15 | 1.96% VDD, 2.39% VSS | se5 |
+| routing, DRC, LVS | no violation | passed (DRC on 85 of 425 windows) | se15 | passed (DRC on 85 of 425 windows) | se5 |
+| RTL against the final netlist | proved | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se15 | 7 of 7 items (7,934 of 8,381 registers proved, 447 of 25,880 points by 64 random runs) | se5 |
+| testbench coverage | 90% of lines and branches | 98.98% and 97.32% | se15 | 98.98% and 97.32% | se5 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | se15 | 28 of 30, 15 of 20 | se5 |
+| scan chains | every chain shifts through | 8 of 8 (1,111 flops each on chains 0 to 5, 1,107, 477) | own check, own-trim1 | 8 of 8 | own check, own-eco14 |
 | banned cells after the update | none | | | 0 (7,845 replaced) | own check, own-eco14 |
 | cells touched beyond the banned replacements | at most 6% | | | 0.04% (44 cells), no macro or pin moved | own check, own-eco14 |
-| size | about 50,000 placed cells (first estimate) | 103,812 standard cells without fill and taps | finish-cut-3 | 112,134 standard cells without fill and taps | own-eco14 |
+| size | about 50,000 placed cells (first estimate) | 103,812 standard cells without fill and taps | finish-trim-1 | 112,134 standard cells without fill and taps | own-eco14 |
 | frozen wires kept by the ECO | every signal net whose cells and pins are unchanged | | | 97,185 of 112,313 signal nets kept exactly, 0 rewired by the router's own choice | check-eco-wires, eco-14 |
 
 The size is twice the first estimate because the table S-boxes were chosen for the round path's delay; the specification now plans about 100,000 placed cells.
@@ -77,7 +78,7 @@ The size is twice the first estimate because the table S-boxes were chosen for t
 
 ## Tools
 
-The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the `cryptography` package, and the `signoff` command, which is the project's sign-off. Only a `signoff run` whose last line is SIGNOFF PASS signs the design off. rumur (a Debian package) runs the Murphi models. A whole sign-off run asks for about 65 GB of memory in its first 50 minutes, when the rtl compare's read of the RTL (20 to 26 GB) meets the mutants' two proof models (about 15 GB each) and the checker itself (up to 9 GB). The runs here had 47 GB of memory, a 56 GB swap file and, from rel-1 on, the kernel's compressed swap cache (zswap); these are settings of the machine, not of the repository. With another job of a few GB beside it, the read ran past the 45 and 60 minutes that patience 3 and 4 gave it (se1, se2), so both configurations have patience 6, and the detailed route (37 GB) never runs beside a sign-off run.
+The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the `cryptography` package, and the `signoff` command, which is the project's sign-off. Only a `signoff run` whose last line is SIGNOFF PASS signs the design off. rumur (a Debian package) runs the Murphi models. A whole sign-off run asks for about 65 GB of memory in its first 50 minutes, when the rtl compare's read of the RTL (20 to 26 GB) meets the mutants' two proof models (about 15 GB each) and the checker itself (up to 9 GB). The runs here had 47 GB of memory, a 56 GB swap file and, from rel-1 on, the kernel's compressed swap cache (zswap); these are settings of the machine, not of the repository. With 32 GB of swap, the rtl compare's read was killed by the kernel for want of memory (se14). With another job of a few GB beside it, the read ran past the 45 and 60 minutes that patience 3 and 4 gave it (se1, se2), so both configurations have patience 6, and the detailed route (37 GB) never runs beside a sign-off run.
 
 ## Commands
 
@@ -87,8 +88,8 @@ The flow needs the tools of the ASAP7 design machine: OpenROAD-flow-scripts in `
 | `make bench` | all testbench runs, ending in a pass count |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each redone only when its inputs' content changes |
-| `make cts`, `make groute`, `make route`, `make finish` | the later stages, finish ending in the GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); the flow alone took 3 h 20 min from an empty build at 8 threads (finish-cut-3), and the rest took 3 h 30 min for release 1.1 (rel-3) |
+| `make cts`, `make groute`, `make route`, `make trim`, `make finish` | the later stages: trim takes the clk tree's early leaf buffers to a slower Vt on the routed database, in place (runs/clock_trim.rst), and finish ends in the GDS |
+| `make signoff` | the flow to GDS, the whole `signoff run` of the frozen block, its own checks beside the kit-update ECO, then the whole `signoff run` of the ECO database with its own checks beside it and its clock check last (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv; `JOBS=12` gives the sign-off runs twelve jobs); the flow alone took 3 h 48 min from an empty build at 8 threads (finish-trim-1: route 3 h 30 min, trim 8 min, finish 10 min), and the rest took 3 h 30 min for release 1.1 (rel-3) |
 | `make handoff` | from the ECO database (`HANDOFF_DB=base` for the frozen block): GDS, final netlist, SDC by mode and corner with the budgets as numbers, abstract LEF, Liberty and SPEF per corner, and the ECO scripts, under build/handoff |
 | `make xcheck`, `make check-vt ODB=...` | the four-state reset check and the SLVT share |
 | `make scan-shift ODB=...`, `make clock-check ODB=...` | shift through every scan chain, clk insertion delay and skew per corner and mode |
